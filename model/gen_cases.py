@@ -14,6 +14,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import ste_model as model  # noqa: E402
 
 GENERATOR = "model/gen_cases.py"
+# CIN_PER_TILE of the built design (rtl/ste_pkg.sv), chosen from the first synthesis
+BUILT_CIN_PER_TILE = 6
+
 CASES = ["workload", "latent_edge", "corners", "n6", "n7", "n8"]
 SEEDS = {"workload": 1101, "latent_edge": 1202, "corners": 1303, "n6": 1404, "n7": 1404,
          "n8": 1404}
@@ -119,7 +122,7 @@ def fitted_layer(rng, tiles, bottom, right, x_target=40, y_target=45):
 def case_workload(rng):
     tiles = [random_pixels(rng, 40), random_pixels(rng, 40)]
     layer = fitted_layer(rng, tiles, False, False)
-    image = model.weight_image(layer.weights, layer.gamma, 8)
+    image = model.weight_image(layer.weights, layer.gamma, BUILT_CIN_PER_TILE)
     scale = [rng.randrange(1, 256) for _ in range(model.CHANNELS)]
     shift = [rng.randrange(0, 32) for _ in range(model.CHANNELS)]
     setup = (model.weights_packet(image) + model.params_packet(layer)
@@ -128,7 +131,7 @@ def case_workload(rng):
     second = model.pixel_packet(model.KIND_FEATURES, tiles[1], False, False)
     runs = [(tiles[0], False, False), (tiles[1], False, False)]
     return {"input": setup + first + second, "before_start": len(setup) + len(first),
-            "tiles": 2, "n": 8, "layer": layer, "runs": runs}
+            "tiles": 2, "n": BUILT_CIN_PER_TILE, "layer": layer, "runs": runs}
 
 
 def case_latent_edge(rng):
@@ -148,11 +151,12 @@ def case_latent_edge(rng):
     counts = Counter()
     pixels = model.dequant_tile(latents, scale, shift, True, True, counts)
     layer = fitted_layer(rng, [pixels], True, True)
-    image = model.weight_image(layer.weights, layer.gamma, 8)
+    image = model.weight_image(layer.weights, layer.gamma, BUILT_CIN_PER_TILE)
     stream = (model.scales_packet(scale, shift) + model.weights_packet(image)
               + model.params_packet(layer)
               + model.pixel_packet(model.KIND_LATENTS, latents, True, True))
-    return {"input": stream, "before_start": len(stream), "tiles": 1, "n": 8, "layer": layer,
+    return {"input": stream, "before_start": len(stream), "tiles": 1, "n": BUILT_CIN_PER_TILE,
+            "layer": layer,
             "runs": [(pixels, True, True)], "counts": counts, "latents": latents,
             "scale": scale, "shift": shift}
 
@@ -251,10 +255,11 @@ def case_corners(rng):
     s2[TIE_EVEN] = 31
 
     layer = model.Layer(weights, gamma, beta, m1, s1, s2)
-    image = model.weight_image(weights, gamma, 8)
+    image = model.weight_image(weights, gamma, BUILT_CIN_PER_TILE)
     stream = (model.weights_packet(image) + model.params_packet(layer)
               + model.pixel_packet(model.KIND_FEATURES, pixels, bottom, right))
-    return {"input": stream, "before_start": len(stream), "tiles": 1, "n": 8, "layer": layer,
+    return {"input": stream, "before_start": len(stream), "tiles": 1, "n": BUILT_CIN_PER_TILE,
+            "layer": layer,
             "runs": [(pixels, bottom, right)]}
 
 

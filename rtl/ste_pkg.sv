@@ -1,7 +1,7 @@
 // Shared sizes of the engine and the tile
 
 `ifndef STE_CIN_PER_TILE
-`define STE_CIN_PER_TILE 8
+`define STE_CIN_PER_TILE 6
 `endif
 
 package ste_pkg;
