@@ -11,7 +11,7 @@ module ste_dequant (
   output logic [7:0]  out_act
 );
 
-  localparam int LATENCY = 2;
+  localparam int LATENCY = 3;
 
   // The product needs 24 bits, and one more than the largest shift keeps the guard bit inside it.
   localparam int VALUE_W = 33;
@@ -41,6 +41,58 @@ module ste_dequant (
     return quotient[7:0] + {7'd0, round_up};
   endfunction
 
+  // The product is kept in carry-save form for one stage, so that neither stage holds a full
+  // 16 x 8 multiplier. Rows are 24 bits wide and wrap, which is exact because the product fits.
+  typedef logic [23:0] row_t;
+
+  function automatic void compress(input row_t a, input row_t b, input row_t c,
+                                   output row_t sum, output row_t carry);
+    sum = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  row_t rows [8];
+  row_t level1 [6];
+  row_t level2 [4];
+  row_t level3 [3];
+  row_t product_sum;
+  row_t product_carry;
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      rows[j] = in_scale[j] ? row_t'($signed(in_latent)) << j : '0;
+    end
+    compress(rows[0], rows[1], rows[2], level1[0], level1[1]);
+    compress(rows[3], rows[4], rows[5], level1[2], level1[3]);
+    level1[4] = rows[6];
+    level1[5] = rows[7];
+    compress(level1[0], level1[1], level1[2], level2[0], level2[1]);
+    compress(level1[3], level1[4], level1[5], level2[2], level2[3]);
+    compress(level2[0], level2[1], level2[2], level3[0], level3[1]);
+    level3[2] = level2[3];
+    compress(level3[0], level3[1], level3[2], product_sum, product_carry);
+  end
+
+  // carry-save product
+  logic       partial_valid;
+  logic [4:0] partial_shift;
+  row_t       partial_sum;
+  row_t       partial_carry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      partial_valid <= 1'b0;
+    end else begin
+      partial_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    partial_shift <= in_shift;
+    partial_sum <= product_sum;
+    partial_carry <= product_carry;
+  end
+
   // scale
   logic               scale_valid;
   logic [4:0]         scale_shift;
@@ -50,13 +102,13 @@ module ste_dequant (
     if (!rst_n) begin
       scale_valid <= 1'b0;
     end else begin
-      scale_valid <= in_valid;
+      scale_valid <= partial_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    scale_shift <= in_shift;
-    scale_product <= $signed(in_latent) * $signed({1'b0, in_scale});
+    scale_shift <= partial_shift;
+    scale_product <= partial_sum + partial_carry;
   end
 
   // round and saturate

@@ -438,8 +438,8 @@ module ste_engine (
   logic                bc_valid;
   logic [4:0]          bc_ctrl;
   logic [8*N-1:0]      bc_data;
-  logic                wt_load;
-  logic [3:0]          wt_tile;
+  logic [15:0]         wt_load;
+  logic [3:0]          wt_quarter;
   logic                wt_param;
   logic [32*N-1:0]     wt_data;
   logic [8*N-1:0]      squares;
@@ -479,7 +479,7 @@ module ste_engine (
     .param_tile (param_tile),
     .param_data (wr_data),
     .wt_load    (wt_load),
-    .wt_tile    (wt_tile),
+    .wt_quarter (wt_quarter),
     .wt_param   (wt_param),
     .wt_data    (wt_data)
   );
@@ -534,17 +534,15 @@ module ste_engine (
     logic [4:0]      quarter_ga_sel;
     logic [31:0]     quarter_ga_data [4];
 
-    ste_quarter #(
-      .QUARTER(q)
-    ) u_quarter (
+    ste_quarter u_quarter (
       .clk          (clk),
       .rst_n        (rst_n_root),
       .test_mode    (test_mode),
       .bc_valid     (bc_valid),
       .bc_ctrl      (bc_ctrl),
       .bc_data      (bc_data),
-      .wt_load      (wt_load),
-      .wt_tile      (wt_tile),
+      .wt_load      (wt_load[4*q +: 4]),
+      .wt_enable    (wt_quarter[q]),
       .wt_param     (wt_param),
       .wt_data      (wt_data),
       .ga_req       (seq_ga_req[4*q +: 4]),

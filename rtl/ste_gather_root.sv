@@ -1,13 +1,14 @@
 // Gather root: OR of the quarters, rotation to the group, squarers and the output beat
 //
-// Only the requested tiles drive their gather data, so the four quarter registers can be ORed.
+// The quarters' data is registered on arrival, because it crosses up to 300 um from the quarters.
+// Only the requested tiles drive their gather data, so the four captured quarters can be ORed.
 // Byte k of the result holds a channel c with c mod 16 = k. For a norm pass the request's tag
 // rotates the group's first channel to byte 0 and the squarers feed the activation root. For a
 // drain the four tiles of one quarter give exactly one output beat, which goes to the FIFO.
 
 module ste_gather_root #(
   parameter int CIN_PER_TILE = ste_pkg::CIN_PER_TILE,
-  parameter int TAG_DELAY = 4
+  parameter int TAG_DELAY = 5
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
@@ -61,35 +62,40 @@ module ste_gather_root #(
     end
   end
 
+  // capture of the quarters
+  logic [127:0] captured [4];
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < 4; q++) begin
+      captured[q] <= quarter_data[q];
+    end
+  end
+
   // OR and rotate
   logic [127:0] merged;
   logic [255:0] doubled;
   logic [127:0] rotated;
 
-  assign merged = quarter_data[0] | quarter_data[1] | quarter_data[2] | quarter_data[3];
+  assign merged = captured[0] | captured[1] | captured[2] | captured[3];
   assign doubled = {merged, merged};
   assign rotated = doubled[8 * delay_rotate[TAG_DELAY-1] +: 128];
 
   // root register
-  logic root_valid;
-  logic root_output;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      root_valid <= 1'b0;
-    end else begin
-      root_valid <= delay_valid[TAG_DELAY-1];
-    end
-  end
-
   always_ff @(posedge clk) begin
     out_data <= rotated;
-    root_output <= delay_output[TAG_DELAY-1];
     out_last <= delay_last[TAG_DELAY-1];
     out_user <= delay_user[TAG_DELAY-1];
   end
 
-  assign out_valid = root_valid && root_output;
+  // The push to the output FIFO comes straight from a register, because the FIFO sits at the
+  // east end of the band.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= delay_valid[TAG_DELAY-1] && delay_output[TAG_DELAY-1];
+    end
+  end
 
   // squarers into the activation root
   for (genvar k = 0; k < N; k++) begin : g_square

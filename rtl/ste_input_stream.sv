@@ -287,12 +287,20 @@ module ste_input_stream (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic [2:0] phase_next;
+
+  always_comb begin
     if (reset || header_take) begin
-      beat_phase <= 3'd0;
+      phase_next = 3'd0;
     end else if (data_beat) begin
-      beat_phase <= beat_phase + 3'd1;
+      phase_next = beat_phase + 3'd1;
+    end else begin
+      phase_next = beat_phase;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_phase <= phase_next;
   end
 
   // Scale registers, one group of eight channels per SCALES beat
@@ -319,6 +327,14 @@ module ste_input_stream (
     assign scale[group] = value;
   end
 
+  // The scales of the next beat are selected a cycle early, so that the dequantizer starts
+  // from a register. A SCALES beat is never followed at once by a LATENTS data beat.
+  logic [7:0][12:0] phase_scale;
+
+  always_ff @(posedge clk) begin
+    phase_scale <= scale[phase_next];
+  end
+
   // Dequantizer, one lane per latent of the beat
   logic [7:0]      dequant_in_valid;
   logic [7:0]      dequant_out_valid;
@@ -328,7 +344,7 @@ module ste_input_stream (
   for (genvar lane = 0; lane < 8; lane++) begin : g_dequant
     logic [12:0] lane_scale;
 
-    assign lane_scale = scale[beat_phase][lane];
+    assign lane_scale = phase_scale[lane];
     assign dequant_in_valid[lane] = data_beat & packet_latents;
 
     ste_dequant u_dequant (

@@ -1,8 +1,7 @@
 // Quarter register stage between the roots and the four tiles of one column pair
 
 module ste_quarter #(
-  parameter int CIN_PER_TILE = ste_pkg::CIN_PER_TILE,
-  parameter int QUARTER = 0
+  parameter int CIN_PER_TILE = ste_pkg::CIN_PER_TILE
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
@@ -11,8 +10,8 @@ module ste_quarter #(
   input  logic                       bc_valid,
   input  logic [4:0]                 bc_ctrl,
   input  logic [8*CIN_PER_TILE-1:0]  bc_data,
-  input  logic                       wt_load,
-  input  logic [3:0]                 wt_tile,
+  input  logic [3:0]                 wt_load,
+  input  logic                       wt_enable,
   input  logic                       wt_param,
   input  logic [32*CIN_PER_TILE-1:0] wt_data,
   input  logic [3:0]                 ga_req,
@@ -31,27 +30,16 @@ module ste_quarter #(
   output logic [127:0]               gather_data
 );
 
-  logic wt_here;
-
-  assign wt_here = wt_load && wt_tile[3:2] == 2'(QUARTER);
-
-  // reset stage and valid bits
+  // Every input arrives over up to 300 um of wire from the band centre, so it goes straight into
+  // a register. The valid bits have no reset here because the root's valid registers are reset
+  // and flush this stage one cycle later. The four quarters register the same inputs, so keep
+  // stops synthesis from merging them into one register that drives all sixteen tiles.
+  (* keep *)
   always_ff @(posedge clk) begin
     tile_rst_n <= rst_n;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      tile_bc_valid <= 1'b0;
-      tile_wt_load <= 4'd0;
-      tile_ga_req <= 4'd0;
-    end else begin
-      tile_bc_valid <= bc_valid;
-      for (int slot = 0; slot < 4; slot++) begin
-        tile_wt_load[slot] <= wt_here && wt_tile[1:0] == 2'(slot);
-      end
-      tile_ga_req <= ga_req;
-    end
+    tile_bc_valid <= bc_valid;
+    tile_wt_load <= wt_load;
+    tile_ga_req <= ga_req;
   end
 
   // broadcast
@@ -60,7 +48,7 @@ module ste_quarter #(
   ste_clock_gate u_bc_gate (
     .clk      (clk),
     .enable   (bc_valid),
-    .reset    (!rst_n),
+    .reset    (1'b0),
     .test_mode(test_mode),
     .gated_clk(bc_clk)
   );
@@ -75,8 +63,8 @@ module ste_quarter #(
 
   ste_clock_gate u_wt_gate (
     .clk      (clk),
-    .enable   (wt_here),
-    .reset    (!rst_n),
+    .enable   (wt_enable),
+    .reset    (1'b0),
     .test_mode(test_mode),
     .gated_clk(wt_clk)
   );
@@ -87,6 +75,7 @@ module ste_quarter #(
   end
 
   // gather requests and return
+  (* keep *)
   always_ff @(posedge clk) begin
     tile_ga_sel <= ga_sel;
   end

@@ -70,10 +70,10 @@ module ste_sequencer #(
   // SRAM, weight root, quarter, tile shadow register
   localparam int WT_DEPTH = 4;
 
-  // Request through the quarter to the tile port, then back through the tile ga register and
-  // the quarter to the gather root
+  // Request through the quarter to the tile port, then back through the tile ga register, the
+  // quarter and the root capture register to the gather root
   localparam int REQUEST_DEPTH = 2;
-  localparam int GATHER_DEPTH = REQUEST_DEPTH + 3;
+  localparam int GATHER_DEPTH = REQUEST_DEPTH + 4;
 
   // Tile t samples its record for the next pass t + 1 edges after the sop beat reaches its port,
   // so the weight reads trail the activation reads by this many cycles.
@@ -742,26 +742,43 @@ module ste_sequencer #(
     end
   end
 
-  // cycle count of each layer-tile, from its preload to its last beat taken
-  logic [31:0] now;
-  logic [31:0] layer_stamp [2];
-  logic [5:0]  blocks_taken;
-  logic [31:0] layer_cycles;
+  // Cycle count of each layer-tile, from its preload to its last beat taken. Two layer-tiles can
+  // be in flight, so each of the two slots has its own counter. The counters advance in bytes
+  // with the carries taken from the lower bytes, because a 32-bit carry chain is nearly a cycle.
+  logic [3:0][7:0] layer_count [2];
+  logic [3:0]      layer_carry [2];
+  logic [5:0]      blocks_taken;
+  logic [31:0]     layer_cycles;
+  logic            layer_taken;
 
-  assign layer_cycles = now - layer_stamp[tiles_taken[0]];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      now <= 32'd0;
-    end else begin
-      now <= now + 32'd1;
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      layer_carry[slot][0] = 1'b1;
+      for (int k = 1; k < 4; k++) begin
+        layer_carry[slot][k] = layer_carry[slot][k-1] & (&layer_count[slot][k-1]);
+      end
     end
   end
 
+  // A slot is loaded with 1 at its preload, so in cycle c it holds c minus the preload cycle.
   always_ff @(posedge clk) begin
-    if (issue_preload) begin
-      layer_stamp[tiles_started[0]] <= now;
+    for (int slot = 0; slot < 2; slot++) begin
+      if (issue_preload && tiles_started[0] == slot[0]) begin
+        layer_count[slot] <= 32'd1;
+      end else begin
+        for (int k = 0; k < 4; k++) begin
+          if (layer_carry[slot][k]) begin
+            layer_count[slot][k] <= layer_count[slot][k] + 8'd1;
+          end
+        end
+      end
     end
+  end
+
+  // The count is registered every cycle and compared in the cycle after the last block is taken,
+  // which is still before done reaches the status crossing.
+  always_ff @(posedge clk) begin
+    layer_cycles <= layer_count[tiles_taken[0]];
   end
 
   always_ff @(posedge clk) begin
@@ -769,19 +786,21 @@ module ste_sequencer #(
       tiles_started <= 8'd0;
       tiles_taken <= 8'd0;
       blocks_taken <= 6'd0;
+      layer_taken <= 1'b0;
       cycles <= 32'd0;
     end else begin
       if (issue_preload) begin
         tiles_started <= tiles_started + 8'd1;
       end
+      layer_taken <= block_taken && blocks_taken == 6'd63;
       if (block_taken) begin
         blocks_taken <= blocks_taken + 6'd1;
         if (blocks_taken == 6'd63) begin
           tiles_taken <= tiles_taken + 8'd1;
-          if (layer_cycles > cycles) begin
-            cycles <= layer_cycles;
-          end
         end
+      end
+      if (layer_taken && layer_cycles > cycles) begin
+        cycles <= layer_cycles;
       end
     end
   end

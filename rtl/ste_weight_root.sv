@@ -25,8 +25,8 @@ module ste_weight_root #(
   input  logic [3:0]                 param_tile,
   input  logic [255:0]               param_data,
 
-  output logic                       wt_load,
-  output logic [3:0]                 wt_tile,
+  output logic [15:0]                wt_load,
+  output logic [3:0]                 wt_quarter,
   output logic                       wt_param,
   output logic [32*CIN_PER_TILE-1:0] wt_data
 );
@@ -102,11 +102,16 @@ module ste_weight_root #(
   end
 
   // root register, weights first
-  logic data_clk;
+  logic       load;
+  logic [3:0] load_tile;
+  logic       data_clk;
+
+  assign load = read_load || param_valid;
+  assign load_tile = read_load ? read_tile : param_tile;
 
   ste_clock_gate u_data_gate (
     .clk      (clk),
-    .enable   (read_load || param_valid),
+    .enable   (load),
     .reset    (!rst_n),
     .test_mode(test_mode),
     .gated_clk(data_clk)
@@ -115,20 +120,25 @@ module ste_weight_root #(
   always_ff @(posedge data_clk) begin
     if (read_load) begin
       wt_data <= record;
-      wt_tile <= read_tile;
       wt_param <= 1'b0;
     end else begin
       wt_data <= param_data[32*N-1:0];
-      wt_tile <= param_tile;
       wt_param <= 1'b1;
     end
   end
 
+  // Tile and quarter selects are decoded here, so the quarters only register them.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wt_load <= 1'b0;
+      wt_load <= 16'd0;
+      wt_quarter <= 4'd0;
     end else begin
-      wt_load <= read_load || param_valid;
+      for (int t = 0; t < 16; t++) begin
+        wt_load[t] <= load && load_tile == 4'(t);
+      end
+      for (int q = 0; q < 4; q++) begin
+        wt_quarter[q] <= load && load_tile[3:2] == 2'(q);
+      end
     end
   end
 

@@ -2,7 +2,7 @@
 
 module tb_ste_dequant;
 
-  localparam int LATENCY = 2;
+  localparam int LATENCY = 3;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
