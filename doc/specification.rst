@@ -209,9 +209,10 @@ conv(63), norm(62), norm(63). The gather round trip of a block is then hidden be
 convolution, ``y`` drains during convolution blocks, and ``x`` is gathered during norm blocks. Block
 ``b`` uses x buffer ``b mod 2``.
 
-Nothing below the sequencer stalls. The sequencer throttles only where it starts a pass, in three
-places. A block's last pass waits for a free x buffer (``y`` of block ``b - 2`` drained), a norm
-block waits for the previous drain, and a pass waits for its input bank. Every pipeline beneath it
+Nothing below the sequencer stalls. The sequencer throttles only where it starts a pass, in two
+places. A block's last pass waits for a free x buffer (``y`` of block ``b - 2`` drained), and a
+pass waits for its input bank. A norm block does not wait for the previous drain, so norm(63)
+follows norm(62) at once and both drain afterwards. Every pipeline beneath it
 has a fixed latency. The output stream has an 8-entry FIFO that covers the gather round trip, and the output unit
 reads a beat out of the tiles only against a free entry, so backpressure on ``m_axis_tready`` loses
 nothing and only delays the next pass.
@@ -219,7 +220,10 @@ nothing and only delays the next pass.
 Per layer-tile there are 64 blocks with 16 x (1 + 2 + 2 + 4) = 144 block-taps, each taking ``G``
 conv passes, and 64 norm blocks of ``G`` passes. That is ``(144 + 64) * 16 = 3,328`` cycles per group.
 The tail covers the pipeline fill and the last two norm blocks, whose drains have no convolution to
-hide behind. We estimate it at about 230 cycles until the RTL gives its own figure.
+hide behind. The plan estimated it at about 230 cycles, which the table below uses. The engine's
+unit bench measures 27,002, 33,463 and 36,791 cycles at ``N`` = 8, 7 and 6, so the tail is 378, 183 and 183 cycles. At ``N = 8`` the drains are throttled by the output
+credits, because the round trip from a read to the freed FIFO entry is about nine cycles against
+eight entries.
 
 .. list-table::
    :header-rows: 1
@@ -253,8 +257,10 @@ hide behind. We estimate it at about 230 cycles until the RTL gives its own figu
      - 40,000
      - 7.9%
 
-Note that ``N = 7`` has the smallest margin (776 cycles), because its tenth group holds a single
-channel and still costs full passes. The cycle count of a layer-tile is measured from the cycle in
+The built design uses ``N = 6``, the value whose tile came nearest the planned 26,000 cells at the
+first synthesis (run record "Tile S1: first synthesis and the choice of CIN_PER_TILE"). Note that
+``N = 7`` has the smallest margin (776 cycles), because its tenth group holds a single channel and
+still costs full passes. The cycle count of a layer-tile is measured from the cycle in
 which its first pass starts, with weights and input resident, to its last output beat taken. It is
 reported in CYCLES and as the testbench's ``FIGURE cycles``.
 
@@ -347,7 +353,9 @@ Pipelines across the die
 ------------------------
 
 The broadcast, the weight bus and the gather all span the die from the central band, so each is a
-fixed register pipeline. The edges below are counted from the SRAM address register.
+fixed register pipeline. The edges below are counted from the sequencer's address or request
+register, and every hop between the band centre and a quarter register is a register-to-register
+wire with no logic.
 
 .. list-table::
    :header-rows: 1
@@ -356,28 +364,37 @@ fixed register pipeline. The edges below are counted from the SRAM address regis
      - Activation broadcast
      - Weight bus
      - Gather
-   * - 0
-     - SRAM address registered
-     - SRAM address registered
-     - tile x buffer read
    * - 1
-     - root register at the band centre (data, word select, halo zero)
-     - weight root register
-     - tile ``ga_`` register
+     - SRAM read
+     - SRAM read
+     - quarter register
    * - 2
+     - root register at the band centre (data, group select, halo zero)
+     - weight root register (gearbox, one-hot tile load)
+     - tile port register, x buffer read
+   * - 3
      - quarter register, one per tile-column pair
      - quarter register
-     - quarter register
-   * - 3
+     - tile ``ga_`` register
+   * - 4
      - tile port register
      - tile shadow register, on ``wt_load``
-     - root register
-   * - 4
+     - quarter register
+   * - 5
      - tile operand register, multipliers start
      -
-     - squarer register, into the activation root
+     - root capture register
+   * - 6
+     -
+     -
+     - squarer register, in place of the activation root
 
-SRAM read to multipliers takes four cycles against the limit of five. If the layout needs the spare
+The gather needs a capture register at the root because the OR of the four quarters and the byte
+rotate to the group's channels cannot follow the long hop from a quarter in the same cycle. A norm
+pass therefore sends its gather requests five cycles before the slot of its beats at the activation
+root.
+
+SRAM read to multipliers takes four cycles against the limit of five (edges 1 to 5). If the layout needs the spare
 stage, it must be added to every tile's path, because all tiles must see the same latency, and the
 weight read offset follows from the same parameter.
 

@@ -1,0 +1,207 @@
+Tile budgets
+============
+
+The tile (``ste_tile``) is hardened once and placed sixteen times, in two rows either side of
+the band. Its outline follows from the first synthesis at 58% utilization, its datapath
+registers stand in bit-ordered slice columns, and every pin sits on the band-facing edge
+(south in R0) under the column that its bit belongs to. The pin budgets come from the top's
+pipeline, in which every tile input is launched by a quarter register and every tile output
+is captured by one.
+
+Outline
+-------
+
+We size the core from the netlist that reaches the floorplan, scan flops and taps included.
+Synthesis keeps the lanes, the output units, the x buffers and the weight and parameter
+registers as modules, and dissolves the Booth multipliers, the compressor tree and the clock
+gate wrappers into their parents. The first synthesis kept every module, and there the
+compressor tree added the constant zeros of the Booth rows in full adders, which cost 14% of
+the area and 2,372 tie cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Cells
+     - Flops
+     - Cell area (um2)
+   * - First synthesis, N = 8, every module kept
+     - 50,993
+     - 6,054
+     - 6,518
+   * - N = 8, multipliers and tree dissolved
+     - 44,925
+     - 6,046
+     - 5,697
+   * - N = 6 (CIN_PER_TILE as now set), as flowed
+     - 41,122
+     - 5,882
+     - 5,237
+   * - N = 6 at the floorplan, after dead logic removal, scan swap, ties and taps
+     - 40,462 and taps
+     - 5,576
+     - 5,585
+
+The floorplan's dead logic removal takes out 660 cells, among them the tag and valid copies of
+lanes 1 to 3 and one tag bit (306 flops), whose outputs the tile never reads. The scan swap
+costs 0.073 um2 a flop, because SDFHx1 is 1.350 um wide against 1.080 um for DFFHQNx1
+(406 um2 for 5,576 flops). At 58% the core needs 5,585 / 0.58 = 9,629 um2.
+
+The width is set by the slice grid of 32 columns. With 48 sites of 0.054 um a column, the core
+is 32 x 2.592 = 82.944 um wide, and 430 rows of 0.27 um give 116.10 um, for a core of
+9,630 um2 (58.0%) and an aspect of 1.40 (the plan's 74 x 103 um is 1.39). A margin of 1.08 um
+(20 sites, four rows) all round gives a die of 85.104 x 118.26 um. The supply straps stop at
+the core edge, so the pins at the die edge never meet them.
+
+The outline has to be derived again whenever the netlist moves by more than about 1% of its
+area, and the floorplan check fails until it is. At N = 6 the tile is 1.6 times the planned
+26,000 cells. Eight tiles with seven 10 um channels take 8 x 85.104 + 70 = 751 um of the
+engine's width against the plan's 680 um, and the tile is 118 um tall against 103 um.
+
+Slice columns
+-------------
+
+The accumulate path keeps its bit significance on a grid of 32 columns across the core
+(2.592 um each, LSB at the west), so bit b of the tree registers, of the resolved dot product and of all
+sixteen ring entries lies in column b, and the 32-bit adder runs west to east under them.
+Byte-wide registers cannot use that grid, because 320 byte-lane pins do not fit under eight
+narrow columns. They spread their eight bits over the whole width instead, one column of four
+grid columns (10.368 um) per bit. In both cases every lane's bit b shares the column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Instances
+     - Column of bit b
+   * - Ring entries (16 x 32 bits a lane)
+     - ``g_lane[l].u_lane/ring[..][..]``
+     - grid column b mod 32
+   * - Tree sum and carry, dot product (19 bits)
+     - ``g_lane[l].u_lane/tree_sum``, ``tree_carry``, ``dot_product``
+     - grid column b
+   * - Ring start value (beta or zero)
+     - ``g_lane[l].u_lane/tree_init``, ``dot_init``
+     - grid column b
+   * - Weight shadow, in record order
+     - ``u_weight_regs/weight_shadow``
+     - byte column b mod 8
+   * - Weight active, per lane
+     - ``u_weight_regs/g_lane[l].weight_active``
+     - byte column b mod 8
+   * - Operand
+     - ``act_operand``
+     - byte column b mod 8
+
+For example, ``weight_shadow[8 * (4k + l) + 3]`` (bit 3 of channel k, lane l) stands between
+31.104 um and 41.472 um from the core's west edge, and ``ring[..][5]`` of every lane between
+12.96 um and 15.552 um. The placement script moves each of these flops after global placement
+to the free site nearest its placed position inside its column, fixes it there and places the
+rest of the logic again around it. The multipliers and trees are left
+to the placer.
+
+Pins
+----
+
+All 299 signal pins (at N = 6) are on M5 at the south edge, two or more tracks apart and
+clear of the M5 straps. Each byte column holds, from west to east, bit b of every byte of ``bc_data``, of
+``wt_data`` and of ``ga_data``, so ``wt_data[8 * j + b]`` follows ``wt_data[8 * (j - 1) + b]``
+and lies above all bit b - 1 pins. The clock sits in the middle of the edge with the other
+controls either side of it, and ``scan_in[i]`` and ``scan_out[i]`` sit at the west and east
+ends of the chain's quarter. VDD and VSS are the M6 straps.
+
+Power grid
+----------
+
+M1 and M2 rails follow every row (0.54 um pitch). M5 straps (0.12 um, VDD and VSS 0.072 um
+apart) stand in pairs on every second grid column boundary, 5.184 um apart, so the pins and the
+column flops meet them at the same place in every tile. M6 straps (0.288 um) run every 5.4 um
+and are the tile's supply pins, where the engine's M7 straps land. The tile's share of the
+static drop is 0.5%. It has not been measured yet, since that needs the routed tile.
+
+Port timing
+-----------
+
+Every tile input is launched by a quarter register in the band strip and crosses up to 300 um
+of channel, and every output crosses the same back to one. Port budgets count from the mean
+clock arrival at the tile's registers, which the top lines up with its own registers. The
+figures below were read from the kit's LVT Liberty at SS (and FF for the minimum), for a
+DFFHQNx1 launching three BUFx4 repeaters 100 um apart on M5 (19 ohm and 0.17 fF a um, so
+16 ps of wire delay a segment).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Input (ps)
+     - Output (ps)
+   * - Quarter register clock to QN, short net
+     - 47
+     -
+   * - Three repeater stages of 61 ps with 100 um of wire each
+     - 231
+     - 231
+   * - Setup of the quarter register
+     -
+     - 8
+   * - Quarter register clocked up to 30 ps from the tile's mean
+     - 30
+     - 30
+   * - Sum
+     - 308
+     - 269
+   * - Budget outside the tile (maximum delay)
+     - 350
+     - 300
+
+This leaves 620 ps of the 1,000 ps period (after 30 ps of uncertainty) between an input pin
+and its first flop, and 670 ps from a tile flop to an output pin. Every input goes straight
+into a port register or the weight and parameter registers, and every output comes straight
+from a flop, so the tile needs only a fraction of that.
+
+The minimum input delay is 5 ps. The earliest arrival is 24 ps of clock to QN and 15 ps for
+one repeater at FF, less the 30 ps clock offset, or 9 ps, and we round it down. The minimum output delay is 0 ps. Each input is driven by a
+BUFx4_ASAP7_75t_L, and each output sees 10 fF (a repeater pin and up to 50 um of wire before
+it). The same budgets hold in shift mode, where the period is 10,000 ps.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - clk period (ps)
+     - scan_en, test_mode
+     - Use
+   * - func
+     - 1,000
+     - 0, 0 by case analysis
+     - sign-off
+   * - shift
+     - 10,000
+     - 1, 1 by case analysis
+     - sign-off
+   * - flow
+     - 1,000
+     - free
+     - placement and repair, so that shift paths see hold repair too
+
+All modes use 30 ps of setup and 8 ps of hold uncertainty, and 5% early and late derates on
+cells and nets. The constraints carry no other exception.
+
+Floorplan check
+---------------
+
+A check script holds the placed tile and the flow's settings to these targets, and fails on
+any miss:
+
+- MIN_ROUTING_LAYER and MAX_ROUTING_LAYER are M2 and M6, and no supply shape lies above M6,
+- the die and core equal DIE_AREA and CORE_AREA,
+- cells and taps fill 58% of the core at the floorplan, within one point,
+- no cell lies between the core and the die edge,
+- every signal pin is on M4 or M5 on the south edge, and the supply pins are on M6,
+- every pin of ``bc_data``, ``wt_data`` and ``ga_data`` lies in its byte column, in bit order,
+- every flop is a scan flop, and after placement every sliced flop lies inside its column,
+- each of the four chains runs from ``scan_in[i]`` to ``scan_out[i]``, and together they hold
+  every scan flop.
