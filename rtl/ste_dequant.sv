@@ -45,10 +45,13 @@ module ste_dequant (
   // 16 x 8 multiplier. Rows are 24 bits wide and wrap, which is exact because the product fits.
   typedef logic [23:0] row_t;
 
-  function automatic void compress(input row_t a, input row_t b, input row_t c,
-                                   output row_t sum, output row_t carry);
+  // 3:2 compressor row, returned as {carry, sum}
+  function automatic logic [47:0] compress(input row_t a, input row_t b, input row_t c);
+    row_t sum;
+    row_t carry;
     sum = a ^ b ^ c;
     carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, sum};
   endfunction
 
   row_t rows [8];
@@ -62,15 +65,15 @@ module ste_dequant (
     for (int j = 0; j < 8; j++) begin
       rows[j] = in_scale[j] ? row_t'($signed(in_latent)) << j : '0;
     end
-    compress(rows[0], rows[1], rows[2], level1[0], level1[1]);
-    compress(rows[3], rows[4], rows[5], level1[2], level1[3]);
+    {level1[1], level1[0]} = compress(rows[0], rows[1], rows[2]);
+    {level1[3], level1[2]} = compress(rows[3], rows[4], rows[5]);
     level1[4] = rows[6];
     level1[5] = rows[7];
-    compress(level1[0], level1[1], level1[2], level2[0], level2[1]);
-    compress(level1[3], level1[4], level1[5], level2[2], level2[3]);
-    compress(level2[0], level2[1], level2[2], level3[0], level3[1]);
+    {level2[1], level2[0]} = compress(level1[0], level1[1], level1[2]);
+    {level2[3], level2[2]} = compress(level1[3], level1[4], level1[5]);
+    {level3[1], level3[0]} = compress(level2[0], level2[1], level2[2]);
     level3[2] = level2[3];
-    compress(level3[0], level3[1], level3[2], product_sum, product_carry);
+    {product_carry, product_sum} = compress(level3[0], level3[1], level3[2]);
   end
 
   // carry-save product
