@@ -58,12 +58,17 @@ module ste_apb_regs #(
   logic sel_cycles;
   logic mapped;
 
-  assign sel_id = apb_paddr == ADDR_ID;
-  assign sel_ctrl = apb_paddr == ADDR_CTRL;
-  assign sel_tiles = apb_paddr == ADDR_TILES;
-  assign sel_status = apb_paddr == ADDR_STATUS;
-  assign sel_irq_en = apb_paddr == ADDR_IRQ_EN;
-  assign sel_cycles = apb_paddr == ADDR_CYCLES;
+  // Byte address; the two low bits do not select a register
+  logic [9:0] word_addr;
+
+  assign word_addr = apb_paddr[11:2];
+
+  assign sel_id = word_addr == ADDR_ID[11:2];
+  assign sel_ctrl = word_addr == ADDR_CTRL[11:2];
+  assign sel_tiles = word_addr == ADDR_TILES[11:2];
+  assign sel_status = word_addr == ADDR_STATUS[11:2];
+  assign sel_irq_en = word_addr == ADDR_IRQ_EN[11:2];
+  assign sel_cycles = word_addr == ADDR_CYCLES[11:2];
   assign mapped = sel_id | sel_ctrl | sel_tiles | sel_status | sel_irq_en | sel_cycles;
 
   // Write strobes
@@ -97,7 +102,7 @@ module ste_apb_regs #(
 
   always_ff @(posedge tiles_clk) begin
     if (prst) begin
-      start_tiles <= 8'd0;
+      start_tiles <= 8'd1;
     end else begin
       start_tiles <= apb_pwdata[7:0];
     end

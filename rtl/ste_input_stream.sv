@@ -3,8 +3,8 @@
 // Each accepted beat is registered at the pin and handled by a packet state machine that checks the
 // header, counts the data beats and drops a bad packet up to its tlast with one error pulse. Data
 // beats are packed two to a 256-bit word (latents four, after the dequantizer), and each word leaves
-// as one write strobe with its address. At the end of every packet tready stays low until the
-// dequantizer is empty, and a complete packet then marks its bank full or sets the weights-valid flag.
+// as one write strobe with its address. A complete packet marks its bank full or sets the
+// weights-valid flag when it closes, which after a LATENTS packet waits for the dequantizer.
 
 module ste_input_stream (
   input  logic         clk,
@@ -201,8 +201,17 @@ module ste_input_stream (
   logic       header_take;
   logic       finish;
 
+  // A packet closes in the cycle of its tlast unless latents are still in the dequantizer, so
+  // s_axis_tready stays high into the next packet. Only a LATENTS packet drains with tready low.
+  logic ends_now;
+  logic finish_now;
+  logic complete_now;
+
   assign header_take = take & (state == S_IDLE) & beat_head & header_accepted;
-  assign finish = (state == S_DRAIN) & (dequant_pending == 4'd0);
+  assign ends_now = take & beat_last & (state != S_WAIT) & (state != S_DRAIN);
+  assign finish_now = ends_now & (dequant_pending == 4'd0) & !(data_beat & packet_latents);
+  assign finish = ((state == S_DRAIN) & (dequant_pending == 4'd0)) | finish_now;
+  assign complete_now = complete | (data_beat & beat_last & last_data);
 
   always_comb begin
     state_next = state;
@@ -219,7 +228,7 @@ module ste_input_stream (
             error_next[ERR_SHORT] = header_accepted & beat_last;
           end
           if (beat_last) begin
-            state_next = S_DRAIN;
+            state_next = finish_now ? S_IDLE : S_DRAIN;
           end else if (!beat_head || !header_accepted) begin
             state_next = S_DROP;
           end else if (kind_stream && bank_full[wr_bank]) begin
@@ -233,7 +242,7 @@ module ste_input_stream (
         if (take) begin
           if (beat_last) begin
             error_next[ERR_SHORT] = !last_data;
-            state_next = S_DRAIN;
+            state_next = finish_now ? S_IDLE : S_DRAIN;
           end else if (last_data) begin
             error_next[ERR_LONG] = 1'b1;
             state_next = S_DROP;
@@ -242,7 +251,7 @@ module ste_input_stream (
       end
       S_DROP: begin
         if (take && beat_last) begin
-          state_next = S_DRAIN;
+          state_next = finish_now ? S_IDLE : S_DRAIN;
         end
       end
       S_WAIT: begin
@@ -268,10 +277,10 @@ module ste_input_stream (
       state <= state_next;
       ready <= state_next == S_IDLE || state_next == S_DATA || state_next == S_DROP;
       stream_err <= error_next;
-      if (data_beat && beat_last && last_data) begin
-        complete <= 1'b1;
-      end else if (finish) begin
+      if (finish) begin
         complete <= 1'b0;
+      end else if (data_beat && beat_last && last_data) begin
+        complete <= 1'b1;
       end
     end
   end
@@ -486,15 +495,17 @@ module ste_input_stream (
   logic       complete_stream;
   logic       complete_config;
   logic [1:0] bank_set;
+  logic [1:0] bank_set_late;
 
-  assign complete_stream = finish & complete & (packet_features | packet_latents);
-  assign complete_config = finish & complete & packet_config;
+  assign complete_stream = finish & complete_now & (packet_features | packet_latents);
+  assign complete_config = finish & complete_now & packet_config;
   assign bank_set = complete_stream ? (bank_sel ? 2'b10 : 2'b01) : 2'b00;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       weights_valid <= 1'b0;
       bank_full <= 2'b00;
+      bank_set_late <= 2'b00;
       wr_bank <= 1'b0;
       bank_filled <= 1'b0;
       filled_bank <= 1'b0;
@@ -506,8 +517,10 @@ module ste_input_stream (
       end else if (complete_config) begin
         weights_valid <= 1'b1;
       end
-      bank_full <= (bank_full & ~bank_release) | bank_set;
-      bank_filled <= complete_stream;
+      // The bank turns full one cycle after the packet closes, once its last word is written.
+      bank_set_late <= bank_set;
+      bank_full <= (bank_full & ~bank_release) | bank_set_late;
+      bank_filled <= |bank_set_late;
       if (complete_stream) begin
         wr_bank <= !wr_bank;
         filled_bank <= bank_sel;
