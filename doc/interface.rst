@@ -60,7 +60,7 @@ Ports
    * - ``apb_pready``
      - out
      - 1
-     - Always 1 (no wait states)
+     - 1 (no wait states), except 0 while the APB block is in reset
    * - ``apb_pslverr``
      - out
      - 1
@@ -240,10 +240,11 @@ Starting a run
 
 A write of START is checked on the APB side first. If BUSY is 1, the start is refused there and
 ERR_START is set. Otherwise TILES is copied into a shadow register, BUSY rises, and a request crosses
-to ``clk`` by a four-phase handshake. The core checks it again. If the weights-valid flag is clear
-or TILES is 0, the core refuses it and returns ERR_START in a status transfer, which also clears BUSY.
-Otherwise the core runs TILES layer-tiles and returns DONE with CYCLES at the end. A START written in
-the same cycle as a write to TILES uses the old value of TILES.
+to ``clk`` by a four-phase handshake. The core checks it again when it takes it. If the
+weights-valid flag is clear or TILES is 0, the core refuses it, the answer returns on the handshake's
+acknowledge, and the APB side sets ERR_START and clears BUSY. Otherwise the core runs TILES
+layer-tiles and returns DONE with CYCLES at the end. The core's start takes about three ``pclk``
+and three ``clk`` cycles after the write.
 
 Each write of START gives at most one run. A core reset during the handshake withdraws the request,
 and the run either has not started or is abandoned by that reset. An APB reset during the handshake
@@ -325,13 +326,16 @@ Banks and backpressure
 ~~~~~~~~~~~~~~~~~~~~~~
 
 FEATURES and LATENTS packets fill the two input banks in turn, bank A first after a core reset. A
-packet that ends correctly marks its bank full. A bank is released when the layer-tile that reads it
-has issued its last activation read. While the next bank to fill is still full, the input stream
-holds ``s_axis_tready`` low at the header of the next FEATURES or LATENTS packet, and takes it once
-the bank is released. Weights, parameters and scales never wait for a bank.
+packet that ends correctly marks its bank full one cycle after its last beat. A bank is released
+when the layer-tile that reads it has issued its last activation read. While the next bank to fill
+is still full, the input stream takes the header of the next FEATURES or LATENTS packet and at most
+one data beat, then holds ``s_axis_tready`` low until the bank is released. Weights, parameters and
+scales never wait for a bank.
 
-Within a packet, the input stream takes a beat in every cycle, so ``s_axis_tready`` falls only at a
-header that must wait, and during a core reset. Gaps in ``s_axis_tvalid`` are allowed anywhere.
+The input stream takes a beat in every cycle, within a packet and across packet boundaries.
+``s_axis_tready`` falls only while a packet waits for a bank, for the few cycles after the last beat
+of a LATENTS packet in which the dequantizer empties, and during a core reset. Gaps in
+``s_axis_tvalid`` are allowed anywhere.
 
 Malformed packets
 ~~~~~~~~~~~~~~~~~
@@ -415,7 +419,7 @@ Requests that meet
      - The packet is cut there, the tail is dropped with ERR_NOHDR, and no beat is taken while the
        core is in reset.
    * - APB access while the core is in reset
-     - Served normally. BUSY reads 0, and START is refused by the core with ERR_START because the
+     - Served normally (``apb_pready`` is low only while the APB block itself is in reset). BUSY reads 0, and START is refused by the core with ERR_START because the
        weights-valid flag is clear (or withdrawn if the reset is seen before the core takes it).
    * - Core reset or APB reset during a start or status transfer
      - As in the reset table: at most one run per START, and a status is delivered whole or not at
