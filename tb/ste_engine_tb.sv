@@ -768,7 +768,7 @@ module ste_engine_tb;
     run_case(case_tiles, 60000, cycles, worst_span);
     reg_read(REG_ID, id);
 
-    // The register counts from the first issue cycle, the bench from the START write or the end of
+    // The register counts from the first scheduled pass, the bench from the START write or the end of
     // the previous layer-tile, so the two differ by the crossing and the output pipeline only.
     if (cycles + 64 < worst_span || cycles > worst_span + 64) begin
       fail($sformatf("CYCLES reads %0d, the bench saw %0d cycles for the worst layer-tile", cycles, worst_span));
