@@ -169,9 +169,9 @@ register has a synchronous reset, and every clock gate is held open while its do
      - The core, the tiles, the input and output streams and the clock side of both crossings return
        to their reset state. ``s_axis_tready`` is low from the second ``clk`` edge after ``rst_n``
        falls until the second edge after it rises. A layer in progress is abandoned and its output
-       is not completed. The weight SRAMs keep their contents, but the weights-valid flag is cleared,
-       so a START needs a new complete WEIGHTS, PARAMS or SCALES packet first. Tile parameters and
-       dequantizer scales return to 0. Both input banks are empty. The APB side sees the reset
+       is not completed. The weight SRAMs, the tile parameters and the dequantizer scales keep their
+       contents, but the weights-valid flag is cleared, so a START needs a new complete WEIGHTS,
+       PARAMS or SCALES packet first. Both input banks are empty. The APB side sees the reset
        through its synchronized copy, withdraws a start in flight, forgets the done it expected and
        sets STATUS.CORE_RESET.
    * - ``presetn``

@@ -1,0 +1,36 @@
+Runs
+====
+
+One row for each run of the physical flow that decided something. Slack is at SS in functional mode
+with 5% OCV and 30 ps of setup uncertainty. Each run has a record of its own in this folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - Tile S1
+     - 334df22
+     - synthesis at N = 6, 7, 8
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 5,240 cells at N = 6
+   * - Tile P1
+     - c31dee8
+     - detailed placement
+     - +18.9
+     - 0
+     - +14.7
+     - not routed
+     - not routed
+     - 10,064 die, 58.00% at the floorplan
