@@ -71,6 +71,20 @@ module ste_engine (
     .rst_n_sync(apb_rst_n_c)
   );
 
+  // Regional copies of the core reset
+  // The stream ports and the crossings take the synchronized reset directly, because no port may
+  // take a transfer once the reset is through its synchronizer. The band centre and the gather root
+  // each get a register of their own, so the long wire ends at a flop, and they see the reset one
+  // cycle later.
+  logic rst_n_centre;
+  logic rst_n_gather;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    rst_n_centre <= rst_n_c;
+    rst_n_gather <= rst_n_c;
+  end
+
   // APB registers and the two crossings
   logic        start_req;
   logic [7:0]  start_tiles;
@@ -267,7 +281,7 @@ module ste_engine (
 
   ste_sequencer u_sequencer (
     .clk          (clk),
-    .rst_n        (rst_n_c),
+    .rst_n        (rst_n_centre),
     .run_start    (run_start),
     .run_tiles    (run_tiles),
     .busy         (layer_busy),
@@ -447,7 +461,7 @@ module ste_engine (
 
   ste_act_root u_act_root (
     .clk        (clk),
-    .rst_n      (rst_n_c),
+    .rst_n      (rst_n_centre),
     .test_mode  (test_mode),
     .in_valid   (act_valid),
     .in_ctrl    (act_ctrl),
@@ -466,7 +480,7 @@ module ste_engine (
 
   ste_weight_root u_weight_root (
     .clk        (clk),
-    .rst_n      (rst_n_c),
+    .rst_n      (rst_n_centre),
     .test_mode  (test_mode),
     .in_load    (seq_wt_load),
     .in_tile    (seq_wt_tile),
@@ -486,7 +500,7 @@ module ste_engine (
 
   ste_gather_root u_gather_root (
     .clk         (clk),
-    .rst_n       (rst_n_c),
+    .rst_n       (rst_n_gather),
     .tag_valid   (tag_valid),
     .tag_output  (tag_output),
     .tag_last    (tag_last),
@@ -504,7 +518,7 @@ module ste_engine (
   logic rst_n_root;
 
   always_ff @(posedge clk) begin
-    rst_n_root <= rst_n_c;
+    rst_n_root <= rst_n_centre;
   end
 
   // quarters and tiles

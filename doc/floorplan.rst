@@ -1,0 +1,246 @@
+Engine floorplan
+================
+
+The engine is a 768.96 x 384.48 um rectangle. Sixteen hardened tiles stand in two rows of eight,
+one along the north edge and one along the south edge, and the band between the rows holds the
+eleven SRAMs and all of the top's own logic. Every tile pin faces the band, so the broadcast,
+weight and gather wires leave the band straight into the tiles and the channels between the
+tiles carry only supply.
+
+The floorplan is built by ``flow/scripts/engine_floorplan.tcl``, which finds the tiles, the SRAMs
+and the ports by name and computes every position from the die and the two masters' sizes. If
+the tile outline changes, only the die in ``flow/engine/config.mk`` has to follow, and the script
+stops with an error when the tiles no longer fit.
+
+Outline
+-------
+
+The tile's abstract is 85.104 x 118.26 um. The width of the engine is set by
+the tile rows, and the 2:1 outline then fixes the height and so the band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Tile row
+     - 750.83 um
+     - 8 tiles x 85.104 um + 7 channels x 10 um
+   * - Die width
+     - 768.96 um
+     - tile row + 2 x 9 um margin, rounded up to twice a row height
+   * - Die height
+     - 384.48 um
+     - half the width (1424 rows of 0.27 um)
+   * - Core
+     - 1.08 um inside the die
+     - four rows, so the edge pins have room
+   * - Tile rows
+     - 8.91 um and 257.04 um (lower edges)
+     - 9.06 um margin, snapped down to the row grid
+   * - Band
+     - 127.17 to 257.04 um, 129.9 um high
+     - height minus two tiles and two margins
+   * - SRAM row
+     - 149.04 to 233.04 um
+     - 84 um macros centred in the band on the 2.16 um grid (M4 track and row)
+   * - Logic strips
+     - 21.9 um south and 24.0 um north of the SRAM row
+     - band minus the SRAM row
+
+The channels between tiles are 10 um against the limit of 12 um. Tile origins are snapped to
+0.432 um, the common multiple of the site width and the M5 pitch, so that the tile's M5 pins land
+on the top's tracks, and the channels come out between 9.94 and 10.37 um. The 9 um margins hold
+the clock trunk up the west side and the edge ports.
+
+For comparison, the plan estimated a 74 x 103 um tile and a 680 x 340 um engine. The tile came
+out larger after its first synthesis at six input channels a tile, and every size above
+scales from it.
+
+Tiles
+-----
+
+Tile t sits in column t / 2 (rounded down), counted from the west. Even tiles are in the north
+row in R0, with their pins on the south edge. Odd tiles are in the south row in MX, which turns
+the pin edge north. The tiles of a norm group are consecutive, so they share a column or sit in
+neighbouring ones, and the four tiles of an output beat share a column pair. For example, tiles 6 and 7 are in column 3 at x = 294.2 um,
+tile 6 at the top and tile 7 at the bottom.
+
+SRAM row
+--------
+
+All eleven fakeram7_256x256 macros stand upright (33.25 um wide, 84 um high) with their pins on
+one long edge. A macro in R0 has its pins on the west edge, and MY turns them east. The macros
+are placed in facing pairs, so that each pin edge looks into a 30 um logic channel and two back
+edges meet across a 4 um gap. That gap is exactly the two 2 um row halos, so it holds no rows.
+W4 and I0 face the 60 um centre cluster (sequencer, activation and weight roots, gather root and
+squarers), and I5 faces the output stream at the east end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot
+     - Instance
+     - Orientation
+     - x (um)
+     - Pins face
+   * - W0
+     - u_sram_w0
+     - MY
+     - 120.2
+     - channel W0/W1
+   * - W1
+     - u_sram_w1
+     - R0
+     - 183.4
+     - channel W0/W1
+   * - W2
+     - u_sram_w2
+     - MY
+     - 220.7
+     - channel W2/W3
+   * - W3
+     - u_sram_w3
+     - R0
+     - 283.9
+     - channel W2/W3
+   * - W4
+     - u_sram_w4
+     - MY
+     - 321.2
+     - centre cluster
+   * - I0
+     - u_sram_a0
+     - R0
+     - 414.5
+     - centre cluster
+   * - I1
+     - u_sram_a1
+     - MY
+     - 451.7
+     - channel I1/I2
+   * - I2
+     - u_sram_a2
+     - R0
+     - 514.9
+     - channel I1/I2
+   * - I3
+     - u_sram_b0
+     - MY
+     - 552.2
+     - channel I3/I4
+   * - I4
+     - u_sram_b1
+     - R0
+     - 615.4
+     - channel I3/I4
+   * - I5
+     - u_sram_b2
+     - MY
+     - 652.7
+     - output stream
+
+The weight macros lie west of the centre and the input macros east of it, bank A (I0 to I2)
+nearer the centre than bank B. The band west of W0 (120 um) holds the APB block, the crossings,
+the input stream and the dequantizer, and the 83 um east of I5 holds the output stream. The
+quarter registers go into the logic strips next to the tile pins of their column pair, where the
+placer pulls them.
+
+Ports
+-----
+
+Every port is on M4 at the west or east edge, with the bits of a bus in ascending order from
+south to north.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Place
+     - Pitch
+   * - clk, rst_n, pclk, presetn, apb\_
+     - west
+     - from y = 1 um upwards, clk at the lower-left corner
+     - 0.48 um
+   * - s_axis\_
+     - west
+     - centred in the band
+     - 0.576 um
+   * - m_axis\_
+     - east
+     - centred in the band
+     - 0.576 um
+   * - scan_en, test_mode, scan_in, scan_out
+     - west
+     - from 4 um above the band
+     - 1.92 um
+
+The flow's own pin placer is skipped, because the floorplan script places every port and fails
+if one is left out.
+
+Power grid
+----------
+
+The grid is built by ``flow/scripts/engine_pdn.tcl`` on both rails (VDD and VSS). Engine signals
+use M2 to M7, and M8 and M9 carry only supply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Where and why
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - rails on every standard cell row of the band, channels and margins
+   * - M5
+     - 0.12
+     - 5.4
+     - straps over the rows, cut at the tiles
+   * - M5 (SRAM grid)
+     - 0.12
+     - 2.7
+     - over each SRAM, down to its horizontal M4 supply pins
+   * - M6
+     - 0.288
+     - 5.4
+     - straps over the rows and the SRAMs, cut at the tiles
+   * - M7
+     - 0.544
+     - 10.8
+     - over the whole die, down to the tiles' M6 supply pins
+   * - M8, M9
+     - 1.6
+     - 10.0
+     - mesh fed by the bump pads
+
+The M6 to M7 vias use a cut pitch of 0.078 um and the M8 to M9 vias 0.114 um, because the
+default via arrays break the V6 and V8 spacing rules. The platform gives M8 and M9 no resistance,
+so the final report stage sets them to the extraction rules' values first
+(``flow/scripts/engine_layer_rc.tcl``), or the drop analysis stops with PSM-0021.
+
+Bumps
+-----
+
+The package feeds each rail through 16 um bump pads on a 50 um grid, centred on the die. VDD has
+16 x 8 pads and VSS 15 x 7, offset by half a pitch in both directions, so the two rails form a
+checkerboard. A single feed point per pad reads too much drop on the thin M9, so each pad feeds
+the grid at five points 4 um apart along every M9 strap of its rail under it. The power grid script
+offsets the 10 um M9 pitch from the same pad grid, so every pad lies over exactly two straps of
+its rail (for example, the VDD pad at x = 9.48 um over the straps at 4.48 and 14.48 um). ``flow/scripts/engine_bumps.tcl`` writes these points from
+the floorplan database, and they stand as the ``[power]`` sources in ``signoff/engine.toml``.
+
+The static drop limit of 3% is shared as 0.5% in the tile and 2.5% in the engine. Each SRAM
+counts 4 mW.
+
+Status
+------
+
+The flow has been run through global placement only. The tile's abstract and timing views used
+so far come from the placed tile, before its clock tree and routing, and the SRAM timing is
+typical only, so every engine timing figure is an estimate until the routed tile's views replace
+them.

@@ -1,0 +1,68 @@
+# ORFS configuration of the engine top (ste_engine) with the hardened tile as a macro
+
+ifeq ($(ENGINE_ROOT),)
+ENGINE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+endif
+TILE_VIEWS ?= $(ENGINE_ROOT)/build/tile/results/asap7/tile/base
+
+export PLATFORM = asap7
+export DESIGN_NAME = ste_engine
+export DESIGN_NICKNAME = engine
+export NUM_CORES = 6
+
+# sources
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES ?= $(ENGINE_ROOT)/rtl/ste_pkg.sv \
+                        $(filter-out %/ste_pkg.sv,$(sort $(wildcard $(ENGINE_ROOT)/rtl/*.sv)))
+export SDC_FILE = $(ENGINE_ROOT)/flow/engine/engine.sdc
+export ENGINE_MODE = flow
+export ENGINE_SDC = $(SDC_FILE)
+
+# macros
+# The tile views come from the tile flow. The SRAM Liberty is typical only and serves both corners.
+SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
+SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
+export ADDITIONAL_LEFS = $(SRAM_LEF) $(TILE_VIEWS)/ste_tile.lef
+export ADDITIONAL_LIBS = $(SRAM_LIB)
+export ADDITIONAL_GDS = $(TILE_VIEWS)/6_final.gds
+
+# corners and threshold voltages
+# LVT comes first and gives the flops and clock buffers, and SLVT is left for timing repair.
+# Only the RVT buffers are loaded, for the port driver of the constraints, and engine.mk keeps
+# every RVT cell out of the netlist.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+RVT_SLOW_BUFFERS = $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+RVT_FAST_BUFFERS = $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RVT_SLOW_BUFFERS) $(SRAM_LIB) $(TILE_VIEWS)/ste_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RVT_FAST_BUFFERS) $(SRAM_LIB) $(TILE_VIEWS)/ste_tile_fast.lib
+
+# synthesis
+# The tile is kept out of synthesis by name rather than by its Liberty view, so that its RTL
+# gives the ports (see engine_synth.tcl).
+export SYNTH_BLACKBOXES = ste_tile
+export SYNTH_CANONICALIZE_TCL = $(ENGINE_ROOT)/flow/scripts/engine_synth.tcl
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export ADDER_MAP_FILE :=
+export SYNTH_HIERARCHICAL = 0
+
+# floorplan
+# 2:1 outline from the tile's 85.104 x 118.26 um, with 1.08 um of core margin.
+export DIE_AREA = 0 0 768.96 384.48
+export CORE_AREA = 1.08 1.08 767.88 383.4
+export FOOTPRINT_TCL = $(ENGINE_ROOT)/flow/scripts/engine_floorplan.tcl
+export PDN_TCL = $(ENGINE_ROOT)/flow/scripts/engine_pdn.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.55
+export HOLD_SLACK_MARGIN = 20
+
+# clock tree and later stages
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(ENGINE_ROOT)/flow/scripts/engine_post_cts.tcl
+export PRE_FINAL_REPORT_TCL = $(ENGINE_ROOT)/flow/scripts/engine_layer_rc.tcl

@@ -1,0 +1,143 @@
+# ste_engine constraints (ps, fF), one file for every mode
+
+# ENGINE_MODE is func or shift for sign-off. The flow uses "flow": func clocks with the test
+# pins left free, so that shift paths get hold repair as well.
+set mode func
+if {[info exists ::env(ENGINE_MODE)]} {
+  set mode $::env(ENGINE_MODE)
+}
+if {$mode ni {func shift flow}} {
+  error "ENGINE_MODE must be func, shift or flow, not $mode"
+}
+
+# clocks
+if {$mode eq "shift"} {
+  set clk_period 10000
+} else {
+  set clk_period 1000
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 30 [get_clocks {clk pclk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM macros come with a typical view only, so their delays carry twice the margin.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_256x256]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_256x256]
+
+# test pins
+# Case analysis holds the scan enable and the clock gates' test enable to their mode.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+} elseif {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports test_mode]
+}
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set apb [at_mean_arrival pclk]
+
+# interface budgets
+if {$mode eq "shift"} {
+  set s_axis_budget 2000
+  set m_axis_budget 2000
+  set apb_budget 2000
+} else {
+  set s_axis_budget 450
+  set m_axis_budget 400
+  set apb_budget 4000
+}
+set scan_budget 2000
+
+# input stream (west edge)
+set s_axis_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tuser[*]}]
+set_input_delay {*}$core -max $s_axis_budget $s_axis_inputs
+set_input_delay {*}$core -min 0 $s_axis_inputs
+set_output_delay {*}$core -max $s_axis_budget [get_ports s_axis_tready]
+set_output_delay {*}$core -min 0 [get_ports s_axis_tready]
+
+# output stream (east edge)
+set m_axis_outputs [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast m_axis_tuser[*]}]
+set_output_delay {*}$core -max $m_axis_budget $m_axis_outputs
+set_output_delay {*}$core -min 0 $m_axis_outputs
+set_input_delay {*}$core -max $m_axis_budget [get_ports m_axis_tready]
+set_input_delay {*}$core -min 0 [get_ports m_axis_tready]
+
+# APB (west edge, pclk)
+set apb_inputs [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*] apb_pstrb[*]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr apb_irq}]
+set_input_delay {*}$apb -max $apb_budget $apb_inputs
+set_input_delay {*}$apb -min 0 $apb_inputs
+set_output_delay {*}$apb -max $apb_budget $apb_outputs
+set_output_delay {*}$apb -min 0 $apb_outputs
+
+# scan ports: chains 0 to 15 on clk, chain 16 on pclk
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend core_scan_inputs "scan_in\[$chain\]"
+  lappend core_scan_outputs "scan_out\[$chain\]"
+}
+set_input_delay {*}$core -max $scan_budget [get_ports $core_scan_inputs]
+set_input_delay {*}$core -min 0 [get_ports $core_scan_inputs]
+set_output_delay {*}$core -max $scan_budget [get_ports $core_scan_outputs]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_outputs]
+set_input_delay {*}$apb -max $scan_budget [get_ports {scan_in[16]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[16]}]
+set_output_delay {*}$apb -max $scan_budget [get_ports {scan_out[16]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[16]}]
+if {$mode ne "flow"} {
+  set_input_delay {*}$core -max $scan_budget [get_ports {scan_en test_mode}]
+  set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
+}
+
+# The chains are stitched after global placement. Until then scan_in drives nothing and
+# scan_out is tied low, so the scan exceptions below are set only once a chain exists.
+set registers [all_registers -cells]
+set chains 0
+foreach cell [get_fanin -to [get_ports {scan_out[*]}] -only_cells -flat] {
+  if {[lsearch -exact $registers $cell] >= 0} {
+    incr chains
+  }
+}
+
+# In func mode scan_out shows the last register of a chain, which nothing outside samples
+# until shift. Its path from a far tile is not a functional path.
+if {$mode eq "func" && $chains} {
+  set_false_path -to [get_ports {scan_out[*]}]
+}
+
+# The flow times the shift paths at the func clock, so only the chains' own links are kept.
+# Paths from the test pins and scan ports are timed in shift mode at sign-off.
+if {$mode eq "flow"} {
+  set_false_path -from [get_ports {scan_en test_mode}]
+  if {$chains} {
+    set_false_path -from [get_ports {scan_in[*]}]
+    set_false_path -to [get_ports {scan_out[*]}]
+  }
+}
+
+# clock-domain crossings
+# clk and pclk are asynchronous. Every crossing goes through a two-flop synchronizer or is
+# data held stable by a four-phase handshake, so each direction keeps a setup bound of one
+# core period and has no hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# asynchronous resets
+# rst_n and presetn feed only reset synchronizers, one in each clock domain, which take them at
+# any time. The bound keeps the raw reset wires short, and there is no hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_false_path -hold -from [get_ports {rst_n presetn}]

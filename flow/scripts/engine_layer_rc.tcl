@@ -1,0 +1,6 @@
+# M8 and M9 resistance for the final drop analysis
+
+# The platform gives the supply layers no resistance, which stops analyze_power_grid (PSM-0021).
+# The values are the extraction rules' sheet figures.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
