@@ -35,6 +35,8 @@ TIE_ODD = 49
 CARRY = 50
 OUTPUT_SATURATE = 51
 NEGATIVE_GAMMA = 52
+# channels whose gain is set so that some x rounds up from a quotient of exactly 127
+ROUND_UP_127 = range(0, 60)
 
 # every one of these must occur in the corners case
 REQUIRED_CORNERS = [
@@ -42,7 +44,7 @@ REQUIRED_CORNERS = [
     "squarer clamp at x = -128", "squarer tie", "n = 0, beta = 0 and small x",
     "n = 0, beta = 0 and small nonzero x", "n = 0, zero gamma row", "n < 0", "sqrt carry (M = 512)", "sqrt tie, rounds up",
     "sqrt tie, rounds down", "norm output saturates high", "norm output saturates low",
-    "norm output tie",
+    "norm output tie", "requant rounds 127 up",
 ]
 
 
@@ -94,6 +96,35 @@ def fit_normalizer(x, norm_sum, target):
         shift = round(math.log2(rms(x[co]) * root / target))
         s2.append(max(0, min(31, shift)))
     return s2
+
+
+def reach_round_up(acc, gain, shift):
+    """m1 and s1 close to gain / 2^shift for which some acc * m1 / 2^s1 lies in [127.5, 128)."""
+    values = sorted({int(v) for v in acc.ravel() if v > 0})
+    best = None
+    for s in range(max(1, shift - 2), min(31, shift + 2) + 1):
+        for value in values:
+            candidate = -(-(255 << (s - 1)) // value)
+            if candidate > 255 or value * candidate >= 128 << s:
+                continue
+            distance = abs(math.log2(candidate) - s - math.log2(gain) + shift)
+            if best is None or distance < best[0]:
+                best = (distance, candidate, s)
+    if best is None:
+        raise RuntimeError("no gain puts a sum at 127.5 to 128")
+    return best[1], best[2]
+
+
+def round_up_channels(acc, m1, s1):
+    """Output channels in which some x rounds up from a quotient of exactly 127."""
+    hits = set()
+    for co in range(model.CHANNELS):
+        for value in acc[co].ravel():
+            product = int(value) * m1[co]
+            if s1[co] > 0 and product >> s1[co] == 127 and model.rne_shift(product, s1[co]) == 128:
+                hits.add(co)
+                break
+    return hits
 
 
 def requant_tensor(acc, m1, s1):
@@ -223,6 +254,8 @@ def case_corners(rng):
         gain = rng.randrange(128, 256)
         m1[co] = gain
         s1[co] = max(0, round(math.log2(rms(acc[co]) * gain / 150)))
+    for co in ROUND_UP_127:
+        m1[co], s1[co] = reach_round_up(acc[co], m1[co], s1[co])
     m1[RAW_ACC], s1[RAW_ACC] = 1, 0
     m1[HALF_ACC], s1[HALF_ACC] = 1, 1
     m1[TINY_GAIN], s1[TINY_GAIN] = 255, 31
@@ -348,6 +381,10 @@ def main():
             print(f"  {label}: {count}")
         if name == "corners":
             missing = [label for label in REQUIRED_CORNERS if not case["counts"][label]]
+            layer = case["layer"]
+            hits = round_up_channels(case["traces"][0]["acc"], layer.m1, layer.s1)
+            missing += [f"requant rounds 127 up in channel {co}" for co in ROUND_UP_127
+                        if co not in hits]
             if missing:
                 sys.exit(f"corners case misses: {', '.join(missing)}")
 

@@ -490,6 +490,8 @@ def count_requant(acc, m1, s1, counts):
         counts["requant saturates high"] += 1
     if rounded < -128:
         counts["requant saturates low"] += 1
+    if rounded == 128 and s1 > 0 and product >> s1 == 127:
+        counts["requant rounds 127 up"] += 1
     x = sat8(rounded)
     if x == -128:
         counts["x = -128"] += 1

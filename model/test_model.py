@@ -304,3 +304,6 @@ def test_corners_case_reaches_every_corner():
     case = gen_cases.build_case("corners")
     for label in gen_cases.REQUIRED_CORNERS:
         assert case["counts"][label] > 0, label
+    layer = case["layer"]
+    hits = gen_cases.round_up_channels(case["traces"][0]["acc"], layer.m1, layer.s1)
+    assert set(gen_cases.ROUND_UP_127) <= hits

@@ -676,6 +676,11 @@ module ste_engine_tb;
       note($sformatf("%s: BUSY fell %0.0f ns after DONE was read", what, $realtime - done_time));
     end
     reg_read(REG_CYCLES, cycles);
+
+    // DONE holds through writes elsewhere and through a STATUS write without bit 1
+    reg_write(REG_CTRL, 32'hFFFF_FFFE);
+    reg_write(REG_STATUS, CLEARABLE & ~DONE);
+    expect_reg(REG_STATUS, DONE, {what, " after writes that must not clear DONE"});
     reg_write(REG_STATUS, DONE);
     expect_reg(REG_STATUS, 32'h0, {what, " after DONE is cleared"});
   endtask
@@ -1300,7 +1305,7 @@ module ste_engine_tb;
     // with an APB reset in its DONE transfer
     apb_reset_during_layer();
     reset_in_running_layer(1'b1, 1'b0, 0);
-    reload_and_start();
+    reload_and_start(KIND_WEIGHTS);
     start_cycle = cycle;
     arm_watchdog(60000, "the layer-tile after a core reset");
     reset_in_done_transfer(1'b0, start_cycle, 32'h0);
@@ -1543,9 +1548,11 @@ module ste_engine_tb;
     expect_reg(REG_STATUS, 32'h0, {"STATUS a while after ", what});
   endtask
 
-  // After a core reset the weights and the input must be sent again.
-  task automatic reload_and_start();
-    push_weight_set();
+  // After a core reset the input must be sent again, and one complete packet of the weight set
+  // makes the weights valid. The weight SRAMs, the parameters and the scales keep their contents,
+  // so the layer runs on the old values of the packets that are not sent.
+  task automatic reload_and_start(input int kind);
+    push_packet(find_packet(kind));
     push_input(0);
     expect_outputs(0, LAYER_BEATS);
     wait_input_idle(20000, "the reload after a reset");
@@ -1564,7 +1571,7 @@ module ste_engine_tb;
     wait_input_idle(20000, "the weight set and the first input");
     start_run(1);
     reset_in_running_layer(1'b1, 1'b1, 1);
-    reload_and_start();
+    reload_and_start(KIND_SCALES);
     start_cycle = cycle;
     arm_watchdog(60000, "the layer-tile after both resets");
     reset_in_done_transfer(1'b1, start_cycle, 32'h0);
