@@ -427,29 +427,37 @@ at the middle of their column pairs, next to the tile pins.
 Sizes
 ~~~~~
 
-All outline numbers below are estimates. They are redone from the first synthesis, which replaces
-the cell counts and the tile power.
+The first synthesis replaced the plan's estimates. The table gives both, and the engine floorplan
+document derives every position from the built tile.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 22 39 39
 
    * - Size
-     - Derivation
-   * - Tile cell area
-     - 26,000 cells, about 4,400 um2 after scan insertion
+     - Plan estimate
+     - Built (N = 6)
+   * - Tile cells
+     - 26,000, about 4,400 um2 after scan insertion
+     - 40,462 at the floorplan, 5,585 um2 with scan flops and taps
    * - Tile core
-     - 4,400 / 0.58 (starting utilization) = 7,600 um2, about 74 x 103 um
+     - 4,400 / 0.58 = 7,600 um2, about 74 x 103 um
+     - 5,585 / 0.58 = 9,630 um2, 82.9 x 116.1 um (32 slice columns of 48 sites, 430 rows)
+   * - Tile die
+     - about 74 x 103 um
+     - 85.104 x 118.26 um (1.08 um margin)
    * - Engine width
-     - 8 x 74 um of tiles + 7 x 10 um plain channels + 2 x 9 um edge margins = 680 um
+     - 8 x 74 + 7 x 10 + 2 x 9 = 680 um
+     - 8 x 85.104 + 7 x 10 + 2 x 9, rounded to 768.96 um
    * - Engine height
-     - half the width for the 2:1 outline, 340 um
+     - 340 um (2:1)
+     - 384.48 um (2:1)
    * - Band
-     - 340 - 2 x 103 um of tiles - 2 x 8 um edge margins = 118 um
+     - 340 - 2 x 103 - 2 x 8 = 118 um
+     - 127.17 to 257.04 um, 129.9 um high
    * - Band contents
-     - 84 um SRAM row + 2 x 16 um logic strips = 116 um, which leaves 2 um
-   * - SRAM row
-     - 11 x 33.25 um = 366 um of macros, plus the logic channels between facing pairs
+     - 84 um SRAM row + 2 x 16 um logic strips
+     - 84 um SRAM row + logic strips of 21.9 um (south) and 24.0 um (north)
 
 The plain channels between tiles are 10 um against the limit of 12 um. The band is the tightest
 dimension, so a tile that grows in synthesis is widened before it is made taller.

@@ -34,3 +34,21 @@ with 5% OCV and 30 ps of setup uncertainty. Each run has a record of its own in 
      - not routed
      - not routed
      - 10,064 die, 58.00% at the floorplan
+   * - Engine P1
+     - 2c7ae49
+     - global placement
+     - -69.8
+     - -1,009
+     - +1.8
+     - 41 (estimate)
+     - not routed
+     - 295,650 die
+   * - Engine P2
+     - b14b423
+     - detailed placement
+     - +4.8
+     - 0
+     - +1.8
+     - not routed
+     - not routed
+     - 295,650 die

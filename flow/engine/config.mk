@@ -61,6 +61,7 @@ export MAX_ROUTING_LAYER = M7
 # placement
 export PLACE_DENSITY = 0.55
 export HOLD_SLACK_MARGIN = 20
+export POST_DETAIL_PLACE_TCL = $(ENGINE_ROOT)/flow/scripts/connect_supplies.tcl
 
 # clock tree and later stages
 export SKIP_CTS_REPAIR_TIMING = 1

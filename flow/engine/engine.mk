@@ -57,3 +57,11 @@ engine-bumps: engine-floorplan
 
 engine-clean:
 	rm -rf $(ENGINE_WORK)
+
+# layout picture of the placed engine
+engine-images:
+	mkdir -p $(ENGINE_WORK)/images
+	cd $(ENGINE_ROOT) && ODB=$(ENGINE_RESULTS)/3_place.odb BOXES=$(ENGINE_WORK)/images/boxes.txt \
+	  openroad -exit -no_init flow/engine/images.tcl
+	cd $(ENGINE_ROOT) && $(PYTHON_EXE) flow/engine/images.py $(ENGINE_WORK)/images/boxes.txt \
+	  $(ENGINE_WORK)/images/engine_placed.png die,tile,sram,cell,pin

@@ -1,0 +1,80 @@
+# Antakya-STE
+
+Antakya-STE is the synthesis-transform engine of a phone processor's learned-image decoder. It runs
+one decoder layer at a time: a 3x3, stride-2 transposed convolution from 64 to 64 channels on a
+16x16 input tile, followed by inverse divisive normalization with a square-root normalizer, all in
+INT8 with INT32 accumulation and round-half-even saturation. Sixteen identical tiles (four output
+channels each) sit in two rows on either side of a central band that holds eleven 256x256 SRAMs,
+the sequencer, the broadcast and gather roots, the APB block and the two 128-bit AXI4-Stream ports.
+It is built on ASAP7 at 1.0 GHz in two levels, the hardened tile (`ste_tile`) and the engine
+(`ste_engine`).
+
+![Engine after global placement: tiles in blue, SRAMs in orange, the top's cells in green](doc/images/engine_placed.png)
+
+The specification, the interface, the integration notes and the design review are in `doc/`.
+
+## Status
+
+This is the trial netlist: full RTL, testbench, reference model and constraints, with both levels
+placed at full size. Nothing is signed off yet. The figures below come from commit
+the runs named in each row, recorded in `runs/` with their commits; the bench figures come from commit ad1cf5b.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Layer-tile cycles at N = 6 | at most 240,000 / N = 40,000 | 36,791 (FIGURE cycles) | sign-off bench, `workload` |
+| Bench | every run passes | 9 of 9 runs pass | sign-off bench |
+| CIN_PER_TILE | 6 to 8, nearest 26,000 cells a tile | 6 | run record Tile S1 |
+| Tile cells after synthesis | about 26,000 planned | 41,122 (+58%) | Tile S1 |
+| Top's own cells after synthesis | about 14,000 planned | 39,631 (36,805 logic) | Engine P1 |
+| Tile setup at SS, placed | WNS no worse than about -50 ps | +18.9 ps, TNS 0 | Tile P1 |
+| Tile hold, placed | no violation | +14.7 ps | Tile P1 |
+| Engine setup at SS, placed | WNS no worse than about -50 ps | +4.8 ps, TNS 0 (hold +1.8 ps) | Engine P2 |
+| Tile utilization at the floorplan | 58% | 58.00% | Tile P1 |
+| Sliced flops outside their column | 0 on the routed tile | 0 of 2,952 on the placed tile | Tile P1 |
+| SLVT share | at most 32% | 0% in the placed tile | Tile P1 |
+| Engine outline | 2:1 | 768.96 x 384.48 um | Engine P1 |
+| Channels between tiles | at most 12 um | 9.94 to 10.37 um | Engine P1 |
+
+Closed: the RTL of every unit, the reference model with its vectors, the sign-off bench at N = 6,
+the own runs at N = 6, 7 and 8, the constraints of both levels in both modes, and placement of both
+levels.
+
+Open: the clock trees, routing, GDS and every sign-off check that needs a layout (timing with
+parasitics, power, IR drop, DRC, LVS, equivalence, gate-level simulation), the engine's scan
+stitching, the flat timing, insertion and skew scripts, and coverage. `signoff/pending` and
+`tb/pending` list each open item with its figure and reason.
+
+## Tools
+
+The project needs the machine's `signoff` command, which is its sign-off, together with
+OpenROAD-flow-scripts (in `$FLOW_HOME`) and its ASAP7 platform, OpenROAD and OpenSTA, Yosys with
+`read_slang`, Verilator 5, Icarus Verilog 13, KLayout, and Python 3 with NumPy and pytest. Only
+SIGNOFF PASS from `signoff` counts as signed off.
+
+## Building and testing
+
+| Command | What it does |
+|---|---|
+| `make ci` | The CI test: the model's tests, sign-off's lock, design and bench checks for both levels, the tile flow through placement, `signoff --early` on both levels, and the floorplan check |
+| `make model` | The reference model's tests |
+| `make cases` | Writes the bench vectors in `tests/cases` from the model |
+| `make unit` | The unit benches of the RTL |
+| `make param` | The engine at N = 6, 7 and 8 outside the sign-off bench |
+| `make tile-place`, `make engine-place` | Each level through detailed placement, outputs in `build/` |
+| `make fourstate-rtl`, `make scan-tile` | The four-state reset run and the scan flush |
+
+`build/` holds every output and is never committed.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | The sign-off testbench and simulation models of the kit's SRAM and clock gate |
+| `model/` | The bit-exact reference model and the vector generator |
+| `tests/` | Vectors, unit benches, the parameter runs, the four-state and scan simulations |
+| `flow/` | ORFS configurations, SDC and Tcl hooks of both levels |
+| `designs/`, `signoff/` | The sign-off configuration of both levels and the locked limits |
+| `scripts/` | The project's own checks |
+| `doc/` | Specification, interface, integration notes, design review |
+| `runs/` | The run table and the records of runs that decided something |
