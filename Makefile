@@ -25,6 +25,7 @@ cases:
 unit:
 	bash tests/unit/run.sh
 	bash tests/unit/ste_periphery/run.sh
+	mkdir -p build/unit/ste_tile
 	$(MAKE) -C tests/unit/ste_tile BUILD=$(CURDIR)/build/unit/ste_tile
 
 # the engine at N = 6, 7 and 8 outside the sign-off bench
@@ -59,7 +60,7 @@ check-placed-tile: tile-place
 
 check: tile-check check-placed-tile
 
-ci: model unit bench mutants tile-place check early
+ci: model unit fourstate-rtl bench mutants tile-place check early
 
 clean:
 	rm -rf build/ci build/unit

@@ -190,6 +190,62 @@ Modes
 All modes use 30 ps of setup and 8 ps of hold uncertainty, and 5% early and late derates on
 cells and nets. The constraints carry no other exception.
 
+Clock tree
+----------
+
+The tile's share of the clock budget is 200 ps of insertion delay from the ``clk`` pin to any
+flop at SS, and 80 ps of skew between its flops. The engine's tree spends 380 ps from the die
+corner to the farthest tile pin, and the two add up to 580 ps against the 600 ps limit.
+
+The tree drives 5,576 flops. Of these, 3,746 sit behind the 41 clock gates (the four ring gates
+of 512 or 518 flops, the 32 x buffer word gates of 32, and the weight, parameter, operand and
+normalizer gates) and 1,830 are clocked directly. The tree builder makes one tree from the pin
+to the gates and the ungated flops, a tree under each gate, and then delays the shorter
+branches to the longest one. The longest branch is a ring gate's: three buffers up to the gate
+and three below it, because 512 flops need about 13 leaf buffers.
+
+The stock settings (BUFx24 everywhere, clusters of 20 flops, and the platform's estimate of
+51 ohm/um for clock wire) gave a tree that was seven to nine stages deep and 525 buffers large.
+We use instead:
+
+- BUFx12f and BUFx16f, which are faster than BUFx24 at the light loads of this tree,
+- leaf clusters of up to 40 flops within 50 um, and gate clusters of up to 10 within 80 um,
+- no extra buffers at branch points closer than 200 um, which is every branch in this tile,
+- the M5 wire model for clock nets, because the platform routes them on M4 to M6
+  (MIN_CLK_ROUTING_LAYER).
+
+The settings are in ``flow/tile/config.mk`` (CTS_ARGS) and ``flow/scripts/tile_pre_cts.tcl``.
+``make tile-clock`` reads insertion and skew on the routed tile at SS and FF, without the 5%
+derates, from the arrival at the first buffer after the pin. It fails above 200 ps or 80 ps.
+
+On the routed tile the tree meets the skew limit at both corners and misses the insertion
+limit at SS by 58 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion (ps)
+     - Mean (ps)
+     - Skew (ps)
+   * - SS
+     - 205 to 258
+     - 225
+     - 53
+   * - FF
+     - 123 to 158
+     - 139
+     - 35
+
+The longest branches are those of the ring gates, which the builder cannot make shorter than
+seven stages. Meeting 200 ps needs a tree of our own above the gates, with every gate one
+buffer below the pin. Until then the engine must take the tile's insertion from the routed
+views, which contain it.
+
+Hold repair follows the tree (``flow/scripts/tile_post_cts.tcl``). Most hold misses are scan
+links, where a QN drives the next SI directly, so we allow the HB delay cells there. One
+HB4xp67 replaces two or three BUFx2 on such a link.
+
 Floorplan check
 ---------------
 
@@ -202,6 +258,26 @@ any miss:
 - no cell lies between the core and the die edge,
 - every signal pin is on M4 or M5 on the south edge, and the supply pins are on M6,
 - every pin of ``bc_data``, ``wt_data`` and ``ga_data`` lies in its byte column, in bit order,
-- every flop is a scan flop, and after placement every sliced flop lies inside its column,
+- every flop is a scan flop, and after placement and after routing every sliced flop lies
+  inside its column (``make tile-check`` and ``make tile-check-routed``),
 - each of the four chains runs from ``scan_in[i]`` to ``scan_out[i]``, and together they hold
   every scan flop.
+
+Timing views
+------------
+
+``make tile-views`` writes the engine's views of the tile into the tile's results folder:
+``ste_tile.lef`` and ``ste_tile_slow.lib``, ``ste_tile_typical.lib`` and ``ste_tile_fast.lib``.
+TILE_VIEW_STAGE selects the database (``3_place`` by default, ``6_final`` for the routed
+tile). Each Liberty view is written in an OpenROAD session of its own with only its corner
+loaded, because with several corners loaded every view gets the slow clock-to-output.
+
+The views use the flow mode, so the Liberty holds the scan arcs (``scan_in``, ``scan_en``)
+as well as the functional ones. The SDC is read with STE_VIEW set, which leaves out the port
+drivers. Otherwise write_timing_model adds the BUFx4 driver of the clock pin to every arc and
+hides hold at the top. From the routed tile the clock is propagated and the parasitics come
+from the extracted SPEF, so the arcs contain the tile's own insertion delay. Views from the
+placed tile have an ideal clock and placement parasitics, and serve only as a first estimate.
+
+The LEF obstructs M1 to M6 over the whole core. The signal pins are on M5 at the south edge
+and the supply pins are the M6 straps.

@@ -228,7 +228,11 @@ module ste_input_stream (
             error_next[ERR_SHORT] = header_accepted & beat_last;
           end
           if (beat_last) begin
-            state_next = finish_now ? S_IDLE : S_DRAIN;
+            if (finish_now) begin
+              state_next = S_IDLE;
+            end else begin
+              state_next = S_DRAIN;
+            end
           end else if (!beat_head || !header_accepted) begin
             state_next = S_DROP;
           end else if (kind_stream && bank_full[wr_bank]) begin
@@ -242,7 +246,11 @@ module ste_input_stream (
         if (take) begin
           if (beat_last) begin
             error_next[ERR_SHORT] = !last_data;
-            state_next = finish_now ? S_IDLE : S_DRAIN;
+            if (finish_now) begin
+              state_next = S_IDLE;
+            end else begin
+              state_next = S_DRAIN;
+            end
           end else if (last_data) begin
             error_next[ERR_LONG] = 1'b1;
             state_next = S_DROP;
@@ -251,7 +259,11 @@ module ste_input_stream (
       end
       S_DROP: begin
         if (take && beat_last) begin
-          state_next = finish_now ? S_IDLE : S_DRAIN;
+          if (finish_now) begin
+            state_next = S_IDLE;
+          end else begin
+            state_next = S_DRAIN;
+          end
         end
       end
       S_WAIT: begin

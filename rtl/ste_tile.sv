@@ -322,9 +322,18 @@ module ste_tile #(
   assign scan_out = '0;
 
 `ifndef SYNTHESIS
+  // Checked only once a reset has been seen, because simulation may start the flops at any value.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // lanes in step
   always @(posedge clk) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       lanes_in_step : assert (x_valid == {LANES{x_valid[0]}} && root_valid == {LANES{root_valid[0]}}
                               && y_valid == {LANES{y_valid[0]}}
                               && (x_valid[0] == 1'b0 || x_tag == {LANES{x_tag[0]}})
@@ -342,12 +351,12 @@ module ste_tile #(
   always @(posedge clk) begin
     if (reset) begin
       shadow_loads <= 0;
-    end else if (swap) begin
+    end else if (reset_seen && swap) begin
       shadow_load_before_swap : assert (shadow_loads == 1)
         else $error("ste_tile: weight swap with %0d shadow loads since the previous swap or reset, expected 1",
                     shadow_loads);
       shadow_loads <= shadow_load ? 1 : 0;
-    end else begin
+    end else if (reset_seen) begin
       shadow_load_single : assert (!(shadow_load && shadow_loads != 0))
         else $error("ste_tile: second shadow load before the swap that takes the first");
       shadow_loads <= shadow_loads + (shadow_load ? 1 : 0);

@@ -104,9 +104,18 @@ module ste_tile_ctrl #(
   assign write_pixel = x_valid ? x_tag[3:0] : y_tag[3:0];
 
 `ifndef SYNTHESIS
+  // Checked only once a reset has been seen, because simulation may start the flops at any value.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // one writer a cycle
   always @(posedge clk) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       write_port_single : assert (!(x_valid && y_valid))
         else $error("ste_tile_ctrl: requantizer and normalizer write the x buffer in the same cycle");
     end

@@ -143,8 +143,14 @@ module ste_weight_root #(
   end
 
 `ifndef SYNTHESIS
+  // Checked only once a reset has been seen, because simulation may start the flops at any value.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && read_load && param_valid) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && rst_n && read_load && param_valid) begin
       $error("parameter record dropped: weight reads are running");
     end
   end

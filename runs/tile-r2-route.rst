@@ -55,17 +55,18 @@ It left 172,000 um of signal wire, 45% of it on M3, and 417,000 vias.
      - 0
      - not run
      - 5,994 (62%)
-   * - Routed and extracted (6_final)
+   * - Routed, sign-off (Tile R3)
      - +13.5
      - 0
-     - +0.5
+     - +4.2
      - 0
      - 0
-     - 5,994 (62.2%)
+     - 5,950 (62.2%)
 
-Slacks are from the flow's own reports with both corners loaded and the flow mode SDC, in
-which scan_en and test_mode are free. Hold lost 9.5 ps of its 10 ps margin between global
-routing and extraction. The routed tile has 43,605 cells without taps and fill, 149 of them
+Slacks up to global routing are from the flow's own reports with both corners loaded and the
+flow mode SDC, in which scan_en and test_mode are free. The routed figures are sign-off's,
+worst over the modes and corners (setup at SS, hold at FF). Hold lost about 6 ps of its
+10 ps margin between global routing and extraction. The routed tile has 43,605 cells without taps and fill, 149 of them
 SLVT (0.3%) and 3,293 of them HB delay cells.
 
 The routed checks:

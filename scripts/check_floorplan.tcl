@@ -1,4 +1,4 @@
-# Tile floorplan and scan targets for CHECK_ODB at CHECK_STAGE (floorplan or placed), against CHECK_CONFIG
+# Tile floorplan and scan targets for CHECK_ODB at CHECK_STAGE (floorplan, placed or routed), against CHECK_CONFIG
 
 set odb_file $::env(CHECK_ODB)
 set stage $::env(CHECK_STAGE)
@@ -176,7 +176,7 @@ foreach inst [$block getInsts] {
 verdict scan_flops [expr {![llength $plain] && [llength $scan_flops]}] \
   "[llength $scan_flops] scan flops, [llength $plain] plain flops [lrange $plain 0 4]"
 
-if {$stage eq "placed"} {
+if {$stage in {placed routed}} {
   # sliced flops inside their columns
   source [file join $project_root flow scripts slice_columns.tcl]
   set sliced 0
@@ -197,6 +197,33 @@ if {$stage eq "placed"} {
     "$sliced sliced flops, [llength $strays] outside their column [lrange $strays 0 4]"
 
   # chains: scan_in to scan_out through SI and QN, over buffers and inverters
+  # A QN can also feed functional logic through hold buffers, so each link is searched
+  # breadth first over buffer trees until an SI pin or a port turns up.
+  proc chain_link {net} {
+    set queue [list $net]
+    for {set i 0} {$i < [llength $queue] && $i < 64} {incr i} {
+      set net [lindex $queue $i]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+          return [list flop $inst]
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+          return [list port [$bterm getName]]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
+          lappend queue [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    return {}
+  }
+
   set chained 0
   set chain_count [llength [array names pin_x "scan_in*"]]
   for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -204,27 +231,13 @@ if {$stage eq "placed"} {
     set length 0
     set end ""
     while {$length <= [llength $scan_flops]} {
-      set next ""
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
-          set next [[$inst findITerm QN] getNet]
-          incr length
-          break
-        }
-        if {[regexp {^(BUF|INV|HB)} $master] && [$iterm isInputSignal]} {
-          set next [[$inst findITerm Y] getNet]
-          break
-        }
-      }
-      if {$next eq ""} {
-        foreach bterm [$net getBTerms] {
-          set end [$bterm getName]
-        }
+      lassign [chain_link $net] kind item
+      if {$kind ne "flop"} {
+        set end $item
         break
       }
-      set net $next
+      incr length
+      set net [[$item findITerm QN] getNet]
     }
     set ok [expr {$end eq "scan_out\[$chain\]" && $length > 0}]
     verdict chain_$chain $ok "$length flops from scan_in\[$chain\] to [expr {$end eq {} ? {no port} : $end}]"

@@ -58,7 +58,25 @@ export MAX_ROUTING_LAYER  = M6
 # placement
 export PLACE_DENSITY         = 0.68
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/tile_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/connect_supplies.tcl
 
 # repair
 # Hold inside a block reads a few ps worse in flat timing than alone, so the block keeps 10 ps.
 export HOLD_SLACK_MARGIN = 10
+
+# clock tree
+# Leaf clusters of up to 40 flops within 50 um, and no buffers at branch points shorter than
+# 200 um, keep the gated branches three buffers deep (Tile budgets, Clock tree).
+# Timing repair waits for POST_CTS_TCL, which reads the constraints again against the built tree.
+export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/scripts/tile_pre_cts.tcl
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+                                -sink_clustering_size 40 -sink_clustering_max_diameter 50 \
+                                -macro_clustering_size 10 -macro_clustering_max_diameter 80 \
+                                -branching_point_buffers_distance 200 -distance_between_buffers 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export TILE_SDC               = $(SDC_FILE)
+export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/scripts/tile_post_cts.tcl
+
+# finishing
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/tile_final_slew.tcl

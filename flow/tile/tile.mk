@@ -31,13 +31,38 @@ $(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/2_floorplan.odb \
   $(addprefix $(TILE_ROOT)/flow/scripts/, tile_global_place.tcl slice_columns.tcl slice_place.tcl scan_stitch.tcl)
 	$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' do-place
 
-.PHONY: tile-synth tile-floorplan tile-place tile-timing tile-check tile-early tile-images tile-clean
+$(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb \
+  $(addprefix $(TILE_ROOT)/flow/scripts/, tile_pre_cts.tcl tile_post_cts.tcl)
+	$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' do-cts
+
+$(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb
+	$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' do-5_1_grt
+
+$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_1_grt.odb
+	$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/5_route.odb \
+  $(addprefix $(TILE_ROOT)/flow/scripts/, tile_final_slew.tcl tile_final_extract.tcl)
+	$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' do-finish
+
+$(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/6_final.odb
+	$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' do-gds
+
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-timing tile-check tile-early tile-images tile-image-routed tile-views tile-clock tile-check-routed tile-clean
 
 tile-synth: $(TILE_RESULTS)/1_synth.odb
 
 tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
 
 tile-place: $(TILE_RESULTS)/3_place.odb
+
+tile-cts: $(TILE_RESULTS)/4_cts.odb
+
+tile-grt: $(TILE_RESULTS)/5_1_grt.odb
+
+tile-route: $(TILE_RESULTS)/5_route.odb
+
+tile-final: $(TILE_RESULTS)/6_final.gds
 
 tile-timing: tile-place
 	cd $(TILE_ROOT) && STE_MODE=func TILE_ODB=$(TILE_RESULTS)/3_place.odb \
@@ -50,6 +75,37 @@ tile-check: tile-place
 	cd $(TILE_ROOT) && CHECK_ODB=$(TILE_RESULTS)/3_place.odb CHECK_STAGE=placed \
 	  CHECK_CONFIG=flow/tile/config.mk openroad -exit -no_init scripts/check_floorplan.tcl
 
+# Abstract views for the engine, from the placed tile until the routed one exists
+# (make tile-views TILE_VIEW_STAGE=6_final). The flow mode leaves scan_en and test_mode
+# free, so the Liberty holds the scan arcs as well as the functional ones.
+TILE_VIEW_STAGE ?= 3_place
+TILE_VIEW_SPEF  := $(if $(filter 6_%,$(TILE_VIEW_STAGE)),$(TILE_RESULTS)/$(TILE_VIEW_STAGE).spef)
+TILE_VIEW_TREE  := $(if $(filter 3_%,$(TILE_VIEW_STAGE)),0,1)
+TILE_VIEW_ENV   := STE_MODE=flow TILE_SDC=flow/tile/tile.sdc TILE_ODB=$(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb \
+                   TILE_SPEF=$(TILE_VIEW_SPEF) TILE_CLOCK_TREE=$(TILE_VIEW_TREE)
+
+tile-views:
+	cd $(TILE_ROOT) && $(TILE_VIEW_ENV) TILE_CORNER=slow TILE_LIB=$(TILE_RESULTS)/ste_tile_slow.lib \
+	  TILE_LEF=$(TILE_RESULTS)/ste_tile.lef openroad -exit -no_init -threads 6 flow/scripts/tile_views.tcl
+	cd $(TILE_ROOT) && $(TILE_VIEW_ENV) TILE_CORNER=typical TILE_LIB=$(TILE_RESULTS)/ste_tile_typical.lib \
+	  openroad -exit -no_init -threads 6 flow/scripts/tile_views.tcl
+	cd $(TILE_ROOT) && $(TILE_VIEW_ENV) TILE_CORNER=fast TILE_LIB=$(TILE_RESULTS)/ste_tile_fast.lib \
+	  openroad -exit -no_init -threads 6 flow/scripts/tile_views.tcl
+	echo $(TILE_VIEW_STAGE) > $(TILE_RESULTS)/ste_tile_views.stage
+
+# insertion delay and skew of the routed tree, at each corner
+TILE_CLOCK_ENV := STE_MODE=func TILE_SDC=flow/tile/tile.sdc TILE_ODB=$(TILE_RESULTS)/6_final.odb \
+                  TILE_SPEF=$(TILE_RESULTS)/6_final.spef
+
+tile-clock: $(TILE_RESULTS)/6_final.odb
+	cd $(TILE_ROOT) && $(TILE_CLOCK_ENV) TILE_CORNER=slow openroad -exit -no_init flow/scripts/tile_clock.tcl
+	cd $(TILE_ROOT) && $(TILE_CLOCK_ENV) TILE_CORNER=fast openroad -exit -no_init flow/scripts/tile_clock.tcl
+
+# sliced flops and chains on the routed tile
+tile-check-routed: $(TILE_RESULTS)/6_final.odb
+	cd $(TILE_ROOT) && CHECK_ODB=$< CHECK_STAGE=routed \
+	  CHECK_CONFIG=flow/tile/config.mk openroad -exit -no_init scripts/check_floorplan.tcl
+
 tile-early: tile-place
 	cd $(TILE_ROOT) && signoff run signoff/tile.toml --early $(TILE_RESULTS)/3_place.odb --out build/tile/early
 
@@ -58,6 +114,11 @@ tile-images: tile-place
 	cd $(TILE_ROOT) && TILE_ODB=$(TILE_RESULTS)/3_place.odb TILE_CELLS=$(TILE_WORK)/images/cells.txt \
 	  openroad -exit -no_init flow/tile/images.tcl
 	cd $(TILE_ROOT) && $(PYTHON_EXE) flow/tile/images.py $(TILE_WORK)/images/cells.txt $(TILE_WORK)/images
+
+tile-image-routed: $(TILE_RESULTS)/6_final.gds
+	mkdir -p $(TILE_WORK)/images
+	cd $(TILE_ROOT) && $(PYTHON_EXE) flow/tile/routed_image.py $< \
+	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $(TILE_WORK)/images/tile_routed.png
 
 tile-clean:
 	rm -rf $(TILE_WORK)

@@ -43,7 +43,11 @@ if {$mode eq "shift"} {
 
 # drivers and loads
 # Every tile pin meets a repeater of the top within a short wire (Tile budgets, Port timing).
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The abstract views are written without the driver (STE_VIEW), because write_timing_model
+# would add the clock driver's delay to every arc and hide hold at the top.
+if {![info exists ::env(STE_VIEW)] || !$::env(STE_VIEW)} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # port budgets against the mean clock arrival at the tile's registers

@@ -1,0 +1,96 @@
+Antakya-STE verification
+========================
+
+The engine is checked against the reference model (``model/ste_model.py``), which computes every
+layer-tile twice, directly from the definition of the transposed convolution and through the
+engine's schedule and memory maps, and asserts that both agree. The model writes the bench
+vectors in ``tests/cases``. The self-checking testbench (``tb/ste_engine_tb.sv``) was written from
+the specification and the interface document, not from the RTL, and is the sign-off bench of both
+levels: the tile is tested where it stands, in all sixteen copies.
+
+Sign-off bench
+--------------
+
+Every run compares each output beat bit-exact with the model and fails on any error bit or
+interrupt that it does not expect. The shadow-load assertion of the tile (every shadow load falls
+between two swaps of its tile) is active in every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - What it covers
+   * - ``workload``
+     - Two consecutive layer-tiles with the input banks ping-ponged, the second tile streamed in
+       while the first runs. Prints FIGURE cycles (the worst layer-tile, from its start with
+       weights and input resident to its last output beat) and FIGURE input_channels.
+   * - ``latent``
+     - A LATENTS tile through the dequantizer, at the image's bottom and right edges.
+   * - ``corners``
+     - Saturation at every narrowing step, x = -128, n = 0 with beta = 0 and small x, zero and
+       negative gamma rows, the square root's carry to M = 512 and its exact ties, and a
+       requantizer quotient of 127 that rounds up in every channel from 0 to 59.
+   * - ``stalls``
+     - Random and long ``m_axis_tready`` stalls and ``s_axis_tvalid`` gaps, every beat checked and
+       counted.
+   * - ``malformed``
+     - Every malformed packet kind followed by a good packet, weight, parameter and scale packets
+       during a layer, and START during a WEIGHTS packet.
+   * - ``apb``
+     - Every register, byte strobes, W1C, ``apb_pslverr``, the interrupt, and START and register
+       accesses while a layer runs.
+   * - ``resets_traffic``
+     - A core reset in each beat of a packet while the upstream goes on sending, an APB reset
+       during a layer followed by START, and a core reset during a layer followed by a checked
+       layer-tile that reloads only WEIGHTS.
+   * - ``resets_handshake``
+     - Each reset alone in each cycle of a start and of a status transfer, one start per write
+       and a whole status, and an access in the first cycle after each reset.
+   * - ``resets_minimum``
+     - Both resets together at their minimum length from a random state, followed by a checked
+       layer-tile that reloads only SCALES.
+
+The nine runs took 31 s together as measured on this machine, against the limit of 40 s.
+
+Other runs
+----------
+
+``make param`` builds the same bench at CIN_PER_TILE = 6, 7 and 8 and runs one layer-tile at each,
+bit-exact and against 240,000 / N. ``make unit`` runs the unit benches of the arithmetic units
+(exhaustive for the square root, the normalizer output, the squarer and the Booth multiplier), the
+tile at its pins, the engine with the model's cases at N = 6, 7 and 8, and the periphery with every
+reset alone in each cycle of a transfer. ``make fourstate-rtl`` holds both resets for their minimum
+length from an all-X start in Icarus and fails on any unknown control output afterwards.
+
+Mutants
+-------
+
+Sign-off's mutant check caught 28 of the 30 mutants drawn over all modules (two more were proved
+equivalent) and 20 of the 20 in control logic. Two survivors remain, and neither can change what the
+engine's ports show.
+
+- An x buffer word's clock gate not held open during reset (``ste_clock_gate`` in ``ste_xbuf``). The
+  word then keeps its old value through a reset instead of taking the write data. The buffers reach
+  the ports only through the gather port and the normalizer, and the sequencer gathers block ``b``
+  only after the last pass of conv(``b``) has written all sixteen pixels of its buffer, and drains
+  it only after norm(``b``) has written y over them. After a core reset nothing is issued until a
+  new START. Every word is therefore written before any read that reaches a port.
+- The mask of channels past 63 in the activation root stuck open. In conv passes the masked bytes
+  come from the zero padding above the pixel's two words and do not change. In norm passes they
+  carry squares, but the weight root zeroes every record byte past the group's size for conv and
+  gamma records alike, so those squares multiply by zero.
+
+Known weaknesses
+----------------
+
+- ``resets_minimum`` caught a clock gate without its reset term only at five of seven seeds tried,
+  and not at the bench's seed, because it depends on where the random reset lands.
+  ``resets_traffic`` catches that fault at its seed.
+- The parameter-drop assertion in ``ste_weight_root`` can fire at time zero when the simulator
+  starts registers at random values, because its reset guard is itself a register. The sign-off
+  bench starts from zeros, and netlists leave the assertion out.
+- The four-state run on the stitched tile netlist fails: ``scan_out`` shows the last flop of each
+  chain, a data register without reset, which stays unknown in functional mode.
+- BUSY stays high for about three ``pclk`` cycles after DONE can be read. The interface allows it,
+  but software that writes START at once then gets ERR_START.
