@@ -52,3 +52,30 @@ with 5% OCV and 30 ps of setup uncertainty. Each run has a record of its own in 
      - not routed
      - not routed
      - 295,650 die
+   * - Tile R1
+     - 4980ee4
+     - clock tree and hold repair
+     - +7.2
+     - 0
+     - met with 10 ps margin
+     - not routed
+     - not routed
+     - 10,064 die
+   * - Tile R2
+     - 4980ee4
+     - routed, GDS
+     - +13.5
+     - 0
+     - +4.2 (FF)
+     - 0
+     - 0
+     - 5,950 cells, 62.2%
+   * - Tile R3
+     - 4980ee4
+     - sign-off of Tile R2
+     - +13.5
+     - 0
+     - +4.2 (FF)
+     - 0
+     - 0
+     - 25 checks pass, gatesim fails

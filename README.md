@@ -9,39 +9,50 @@ the sequencer, the broadcast and gather roots, the APB block and the two 128-bit
 It is built on ASAP7 at 1.0 GHz in two levels, the hardened tile (`ste_tile`) and the engine
 (`ste_engine`).
 
-![Engine after global placement: tiles in blue, SRAMs in orange, the top's cells in green](doc/images/engine_placed.png)
+![Engine after detailed placement (Engine P2): tiles in blue, SRAMs in orange, the top's cells in green, ports in red](doc/images/engine_placed.png)
+
+The picture is drawn by `make engine-images`; `make tile-images` draws the placed tile
+(`doc/images/tile_placed.png`), and `make tile-image-routed` the routed tile of Tile R2 (`doc/images/tile_routed.png`).
 
 The specification, the interface, the integration notes and the design review are in `doc/`.
 
 ## Status
 
-This is the trial netlist: full RTL, testbench, reference model and constraints, with both levels
-placed at full size. Nothing is signed off yet. The figures below come from commit
+Full RTL, testbench, reference model and constraints, with both levels placed at full size and the
+tile routed to GDS. Nothing is signed off yet. The figures below come from commit
 the runs named in each row, recorded in `runs/` with their commits; the bench figures come from commit ad1cf5b.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Layer-tile cycles at N = 6 | at most 240,000 / N = 40,000 | 36,791 (FIGURE cycles) | sign-off bench, `workload` |
-| Bench | every run passes | 9 of 9 runs pass | sign-off bench |
-| CIN_PER_TILE | 6 to 8, nearest 26,000 cells a tile | 6 | run record Tile S1 |
+| Layer-tile cycles at N = 6 | at most 240,000 / N = 40,000 | 36,791 (FIGURE cycles) | sign-off bench `workload`, commit 4980ee4 |
+| Bench | every run passes | 9 of 9 runs pass, 31 s together | sign-off bench, commit 4980ee4 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (2 proved equivalent), 20 of 20 | sign-off mutants, commit ad1cf5b |
+| CIN_PER_TILE | 6 to 8, nearest 26,000 cells a tile | 6 | Tile S1 |
 | Tile cells after synthesis | about 26,000 planned | 41,122 (+58%) | Tile S1 |
 | Top's own cells after synthesis | about 14,000 planned | 39,631 (36,805 logic) | Engine P1 |
 | Tile setup at SS, placed | WNS no worse than about -50 ps | +18.9 ps, TNS 0 | Tile P1 |
-| Tile hold, placed | no violation | +14.7 ps | Tile P1 |
-| Engine setup at SS, placed | WNS no worse than about -50 ps | +4.8 ps, TNS 0 (hold +1.8 ps) | Engine P2 |
+| Engine setup at SS, placed | WNS no worse than about -50 ps | +4.8 ps, TNS 0, hold +1.8 ps | Engine P2 |
+| Tile setup at SS, routed | no violation | +13.5 ps, TNS 0 | Tile R3 (sign-off) |
+| Tile hold at FF, routed | no violation | +4.2 ps | Tile R3 (sign-off) |
 | Tile utilization at the floorplan | 58% | 58.00% | Tile P1 |
-| Sliced flops outside their column | 0 on the routed tile | 0 of 2,952 on the placed tile | Tile P1 |
-| SLVT share | at most 32% | 0% in the placed tile | Tile P1 |
+| Sliced flops outside their column | 0 on the routed tile | 0 of 2,952 | Tile R3 |
+| Tile clock insertion, skew | 200 ps, 80 ps | 258 ps (missed), 53 ps | Tile R3 |
+| Tile IR drop | 0.5% | 0.46% | Tile R3 (sign-off) |
+| Tile DRC, LVS | clean | clean (DRC on 36 of 108 windows) | Tile R3 (sign-off) |
+| SLVT share | at most 32% | 0.3% in the routed tile, 9% in the engine's synthesis | Tile R3, Engine P1 |
 | Engine outline | 2:1 | 768.96 x 384.48 um | Engine P1 |
 | Channels between tiles | at most 12 um | 9.94 to 10.37 um | Engine P1 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF FAIL (gatesim, fixed in RTL since, not rerun) | Tile R3 |
+| Engine sign-off | SIGNOFF PASS | not run (no clock tree or routing yet) | |
 
-Closed: the RTL of every unit, the reference model with its vectors, the sign-off bench at N = 6,
-the own runs at N = 6, 7 and 8, the constraints of both levels in both modes, and placement of both
-levels.
+Closed: the RTL of every unit, the reference model with its vectors, the sign-off bench and mutants
+at N = 6, the own runs at N = 6, 7 and 8, the constraints of both levels in both modes, placement of
+both levels within the timing target, and the tile's layout to GDS with 25 sign-off checks passing.
 
-Open: the clock trees, routing, GDS and every sign-off check that needs a layout (timing with
-parasitics, power, IR drop, DRC, LVS, equivalence, gate-level simulation), the engine's scan
-stitching, the flat timing, insertion and skew scripts, and coverage. `signoff/pending` and
+Open: the tile's gatesim (its fix in the RTL's simulation-only assertions is not yet rerun), the
+tile's clock insertion delay (258 ps against 200 ps), the engine's clock tree, routing, GDS and every
+sign-off check that needs its layout, the engine's scan stitching, the flat timing, insertion and
+skew scripts across the hierarchy, coverage, and RTL freeze. `signoff/pending` and
 `tb/pending` list each open item with its figure and reason.
 
 ## Tools
