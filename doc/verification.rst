@@ -94,3 +94,34 @@ Known weaknesses
   chain, a data register without reset, which stays unknown in functional mode.
 - BUSY stays high for about three ``pclk`` cycles after DONE can be read. The interface allows it,
   but software that writes START at once then gets ERR_START.
+
+Own checks seen to fail
+-----------------------
+
+Each check that the project writes was run once on a bad input and failed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Bad input and result
+   * - ``scripts/check_floorplan.tcl``
+     - A configuration at 64.56% utilization with M7 as top layer failed ``utilization`` and
+       ``routing_layers``; a floorplan with ``wt_data[8]`` moved east failed ``pin_columns`` and
+       ``pin_order``; a placed database with one ring flop moved 20 um out of its column failed
+       ``slice_columns``. It also failed for real at 53.46% when CIN_PER_TILE moved to 6.
+   * - ``scripts/check_placed.tcl``
+     - Failed for real on the first placed tile: 2,708 supply pins of the cells that placement
+       repair had added were on no net, until placement connected them.
+   * - four-state run
+     - An RTL copy with the reset of the output FIFO's count removed failed with unknown
+       ``m_axis_tvalid``, ``m_axis_tlast`` and ``m_axis_tuser``.
+   * - scan flush
+     - Small synthetic netlists with a skipped flop, a missing lockup latch, a flop on the wrong
+       clock and a flop with ``scan_en`` tied low each failed. The engine's chains are not
+       stitched yet, so the real engine run is still to come.
+   * - unit benches and model tests
+     - Each was run against a deliberately broken reference in a scratch copy (ties rounded away
+       from zero, a missing sticky term, an unsigned operand, swapped phase bits, a wrong memory
+       map) and failed.
