@@ -66,7 +66,7 @@ SIGNOFF PASS from `signoff` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The CI test: the model's tests, sign-off's lock, design and bench checks for both levels, the tile flow through placement, `signoff --early` on both levels, and the floorplan check |
+| `make ci` | The CI test (`.ci/run` calls it): the model's tests, the unit benches, the four-state reset run, sign-off's lock, design, bench and mutant checks at both levels, the tile flow through detailed placement, the floorplan and placed-database checks, and `signoff --early` on the placed tile and the engine's synthesized netlist. It took 32 minutes on a clean clone of commit 3cf078b, more than the 20 minutes aimed at, mostly in the mutant runs and the tile flow. |
 | `make model` | The reference model's tests |
 | `make cases` | Writes the bench vectors in `tests/cases` from the model |
 | `make unit` | The unit benches of the RTL |
