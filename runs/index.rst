@@ -79,3 +79,12 @@ with 5% OCV and 30 ps of setup uncertainty. Each run has a record of its own in 
      - 0
      - 0
      - 25 checks pass, gatesim fails
+   * - Engine C1
+     - 4980ee4
+     - stock clock tree (failed)
+     - -318.6
+     - -41,429
+     - -263.4
+     - not routed
+     - not routed
+     - 295,650 die
