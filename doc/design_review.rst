@@ -26,7 +26,7 @@ First review
      - Serious
      - Word ``2p + h`` lies in macro ``(2p + h) mod 3``, so the two words of a pixel sit in
        different macros and a straddling group reads both in one cycle.
-     - Own runs at N = 6, 7 and 8 (``tests/param``), bit-exact and against 240,000 / N
+     - Own runs at N = 6, 7 and 8 (``make param``), bit-exact and against 240,000 / N
    * - 2
      - Padding a short last group to N channels needs 1,400 words at N = 7 and 1,320 at N = 6,
        against 1,280.
@@ -39,7 +39,7 @@ First review
        value, and the next block adds into the wrong ring entries.
      - Serious
      - The clock gate wrapper holds its enable on while its domain's reset is asserted.
-     - ``resets_min`` (a checked layer-tile after a reset from a random state); the four-state
+     - ``resets_minimum`` and ``resets_traffic`` (a checked layer-tile after a reset from a random state); the four-state
        reset simulation of the netlist
    * - 4
      - A registered ``s_axis_tready`` stays high at the edge where the reset lands, the beat is
@@ -47,7 +47,7 @@ First review
      - Serious
      - ``s_axis_tready`` is ANDed with the synchronized core reset, packets start with a header
        beat, and the tail of a cut packet is dropped with ERR_NOHDR.
-     - ``resets_stream`` (a core reset in each beat of a packet while the upstream sends)
+     - ``resets_traffic`` (a core reset in each beat of a packet while the upstream sends)
    * - 5
      - Five beats are in flight on the drain path and nothing below the sequencer stalls, so a
        five-cycle stall of ``m_axis_tready`` loses four beats.
@@ -60,7 +60,7 @@ First review
      - Serious
      - Four-phase handshakes, a synchronized copy of each reset in the other domain, and a minimum
        reset length of four ``pclk`` periods.
-     - ``resets_cdc`` (each reset alone in each cycle of a start and of a status transfer)
+     - ``resets_handshake`` (each reset alone in each cycle of a start and of a status transfer)
    * - 7
      - With the tree balanced to the tile clock pins, top registers are clocked about 150 ps
        before the tile flops they feed, against a skew limit of 100 ps.
@@ -166,11 +166,11 @@ Second review
      - Serious
      - BUSY follows the synchronized core busy state, START is refused while it is high, and a
        completion is reported only for a start that the APB block sent.
-     - ``resets_cdc`` (APB reset during a layer, then START)
+     - ``resets_traffic`` (APB reset during a layer, then START)
    * - R5
      - A core reset during a status transfer clears the payload while the request is still seen
        high on the ``pclk`` side, which then captures a zero count.
      - Serious
      - The core reset clears only the request. The payload registers have no reset and load only
        while the ``pclk`` side is idle.
-     - ``resets_cdc`` (core reset in each cycle of a status transfer)
+     - ``resets_handshake`` (core reset in each cycle of a status transfer) and the periphery unit bench
