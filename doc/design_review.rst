@@ -151,7 +151,7 @@ Second review
      - Each reset is synchronized on assertion as well as release. The AND on
        ``s_axis_tready`` and the forced clock gate enables use the synchronized reset.
      - Sign-off's crossing check (the raw reset reaches only the synchronizers) and timing of the
-       synchronized reset; ``resets_stream``
+       synchronized reset; ``resets_traffic`` and ``resets_handshake``
    * - R3
      - The stream port delays have no stated reference edge. Timed from the ``clk`` pin, the
        engine's port registers, which sit about 580 ps down the tree, cannot meet them.
