@@ -29,8 +29,9 @@ between two swaps of its tile) is active in every run.
      - A LATENTS tile through the dequantizer, at the image's bottom and right edges.
    * - ``corners``
      - Saturation at every narrowing step, x = -128, n = 0 with beta = 0 and small x, zero and
-       negative gamma rows, the square root's carry to M = 512 and its exact ties, and a
-       requantizer quotient of 127 that rounds up in every channel from 0 to 59.
+       negative gamma rows, the square root's carry to M = 512 and its exact ties, norm sums of 2
+       to 63 and of 128 to 191 in every lane, and a requantizer quotient of 127 that rounds up in
+       every channel from 0 to 59.
    * - ``stalls``
      - Random and long ``m_axis_tready`` stalls and ``s_axis_tvalid`` gaps, every beat checked and
        counted.
@@ -66,9 +67,12 @@ length from an all-X start in Icarus and fails on any unknown control output aft
 Mutants
 -------
 
-Sign-off's mutant check caught 28 of the 30 mutants drawn over all modules (two more were proved
-equivalent) and 20 of the 20 in control logic. Two survivors remain, and neither can change what the
-engine's ports show.
+At the engine, sign-off's mutant check caught 28 of the 30 mutants drawn over all modules (two
+more were proved equivalent) and 20 of the 20 in control logic. At the tile it caught 29 of 30 (one
+more proved equivalent) and 19 of 20. The ordinary cases draw the requantizer gain m1 from 16 to 255,
+and the generator fails unless every bit of m1 is 0 in some tile and 1 in another in each lane,
+because a gain range of 128 to 255 had let a stuck bit 7 survive. Four survivors remain, and none
+can change what the engine's ports show.
 
 - An x buffer word's clock gate not held open during reset (``ste_clock_gate`` in ``ste_xbuf``). The
   word then keeps its old value through a reset instead of taking the write data. The buffers reach
@@ -80,6 +84,13 @@ engine's ports show.
   come from the zero padding above the pixel's two words and do not change. In norm passes they
   carry squares, but the weight root zeroes every record byte past the group's size for conv and
   gamma records alike, so those squares multiply by zero.
+- The normalizer output's clamp test at a net shift of exactly 21 (tile). A shift of 20 and a
+  shift of 21 both give y = 0 there, because ``|x * M|`` is at most 128 x 511, below 2^16. A
+  scratch bench compared the unit with the mutated copy over every x, M, e and s2 with a net shift
+  of 20 to 22 and found no difference in 6,291,460 results.
+- The requantizer's ``scale_valid`` without its reset (tile). Its output valid keeps its reset and
+  clears at the next edge, and the tile's reset lasts the whole minimum reset length, so no
+  spurious x write happens.
 
 Known weaknesses
 ----------------

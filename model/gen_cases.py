@@ -35,6 +35,9 @@ TIE_ODD = 49
 CARRY = 50
 OUTPUT_SATURATE = 51
 NEGATIVE_GAMMA = 52
+# one channel per lane whose n falls in 2 to 63 and 128 to 191, from beta = 2 and one gamma term
+SMALL_ROOT = range(53, 57)
+SMALL_ROOT_SOURCE = 32
 # channels whose gain is set so that some x rounds up from a quotient of exactly 127
 ROUND_UP_127 = range(0, 60)
 
@@ -44,7 +47,8 @@ REQUIRED_CORNERS = [
     "squarer clamp at x = -128", "squarer tie", "n = 0, beta = 0 and small x",
     "n = 0, beta = 0 and small nonzero x", "n = 0, zero gamma row", "n < 0", "sqrt carry (M = 512)", "sqrt tie, rounds up",
     "sqrt tie, rounds down", "norm output saturates high", "norm output saturates low",
-    "norm output tie", "requant rounds 127 up",
+    "norm output tie", "requant rounds 127 up", "sqrt of n in 2 to 63, not a power of 4",
+    "sqrt of n in 128 to 191",
 ]
 
 
@@ -76,12 +80,12 @@ def rms(values):
     return math.sqrt(float(np.mean(np.square(values.astype(np.float64))))) or 1.0
 
 
-def fit_requant(rng, acc, target):
+def fit_requant(rng, acc, target, lowest_gain=128):
     """m1 and s1 per channel so that x has about the target rms."""
     m1 = []
     s1 = []
     for co in range(model.CHANNELS):
-        gain = rng.randrange(128, 256)
+        gain = rng.randrange(lowest_gain, 256)
         shift = round(math.log2(rms(acc[co]) * gain / target))
         m1.append(gain)
         s1.append(max(0, min(31, shift)))
@@ -127,6 +131,36 @@ def round_up_channels(acc, m1, s1):
     return hits
 
 
+def small_root_lanes(trace, layer):
+    """Lanes in which a nonzero x meets n in 2 to 63 (unsaturated y) and n in 128 to 191."""
+    hits = {"2 to 63": set(), "128 to 191": set()}
+    for co in range(model.CHANNELS):
+        lane = co % model.LANES
+        for x, n in zip(trace["x"][co].ravel(), trace["n"][co].ravel()):
+            x, n = int(x), int(n)
+            if x == 0:
+                continue
+            if 128 <= n < 192:
+                hits["128 to 191"].add(lane)
+            elif 0 < n < 64 and n not in (1, 4, 16):
+                _, mantissa, e = model.sqrt_norm(n)
+                if -128 <= model.rne_shift((x * mantissa) << e, layer.s2[co] + 8) <= 127:
+                    hits["2 to 63"].add(lane)
+    return hits
+
+
+def m1_bits_missing(m1):
+    """Lane, bit and value of every m1 bit that no tile's lane holds at that value."""
+    missing = []
+    for lane in range(model.LANES):
+        gains = m1[lane::model.LANES]
+        for bit in range(8):
+            for value in (0, 1):
+                if all((gain >> bit) & 1 != value for gain in gains):
+                    missing.append((lane, bit, value))
+    return missing
+
+
 def requant_tensor(acc, m1, s1):
     x = np.zeros_like(acc)
     for co in range(model.CHANNELS):
@@ -140,7 +174,9 @@ def fitted_layer(rng, tiles, bottom, right, x_target=40, y_target=45):
     gamma = random_gamma(rng)
     beta = [rng.randrange(256, 20000) for _ in range(model.CHANNELS)]
     acc = model.conv_direct(model.halo_applied(tiles[0], bottom, right), weights)
-    m1, s1 = fit_requant(rng, acc, x_target)
+    # Gains from 16 up leave every m1 bit at 0 in some lane, so a parameter bit that is
+    # disturbed by a core reset changes the checked layer-tile that follows it.
+    m1, s1 = fit_requant(rng, acc, x_target, lowest_gain=16)
     x = requant_tensor(acc, m1, s1)
     squares = np.vectorize(model.square)(x)
     norm_sum = np.array(beta)[:, None, None] + np.einsum("oc,cyx->oyx", gamma, squares)
@@ -279,6 +315,10 @@ def case_corners(rng):
     gamma[CARRY, :] = value
     gamma[NEGATIVE_GAMMA, :] = -128
     beta[NEGATIVE_GAMMA] = 100
+    for co in SMALL_ROOT:
+        gamma[co, :] = 0
+        gamma[co, SMALL_ROOT_SOURCE] = 2
+        beta[co] = 2
 
     norm_sum = np.array(beta)[:, None, None] + np.einsum("oc,cyx->oyx", gamma, squares)
     s2 = fit_normalizer(x, norm_sum, 45)
@@ -286,6 +326,8 @@ def case_corners(rng):
         s2[co] = max(0, s2[co] - 1)
     s2[OUTPUT_SATURATE] = 0
     s2[TIE_EVEN] = 31
+    for co in SMALL_ROOT:
+        s2[co] = 0
 
     layer = model.Layer(weights, gamma, beta, m1, s1, s2)
     image = model.weight_image(weights, gamma, BUILT_CIN_PER_TILE)
@@ -385,8 +427,16 @@ def main():
             hits = round_up_channels(case["traces"][0]["acc"], layer.m1, layer.s1)
             missing += [f"requant rounds 127 up in channel {co}" for co in ROUND_UP_127
                         if co not in hits]
+            for label, lanes in small_root_lanes(case["traces"][0], layer).items():
+                missing += [f"sqrt of n in {label} in lane {lane}"
+                            for lane in range(model.LANES) if lane not in lanes]
             if missing:
                 sys.exit(f"corners case misses: {', '.join(missing)}")
+        if name == "workload":
+            missing = [f"m1 bit {bit} = {value} in lane {lane}"
+                       for lane, bit, value in m1_bits_missing(case["layer"].m1)]
+            if missing:
+                sys.exit(f"workload case misses: {', '.join(missing)}")
 
 
 if __name__ == "__main__":

@@ -529,6 +529,12 @@ def count_normalize(x, norm_sum, s2, channel, layer, counts):
         counts["norm output saturates high"] += 1
     if rounded < -128:
         counts["norm output saturates low"] += 1
+
+    # leading base-4 digit of n at bits 7:6 or below, with y depending on the root
+    if x != 0 and norm_sum < 64 and norm_sum not in (1, 4, 16) and -128 <= rounded <= 127:
+        counts["sqrt of n in 2 to 63, not a power of 4"] += 1
+    if x != 0 and 128 <= norm_sum < 192:
+        counts["sqrt of n in 128 to 191"] += 1
     return sat8(rounded)
 
 

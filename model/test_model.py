@@ -307,3 +307,10 @@ def test_corners_case_reaches_every_corner():
     layer = case["layer"]
     hits = gen_cases.round_up_channels(case["traces"][0]["acc"], layer.m1, layer.s1)
     assert set(gen_cases.ROUND_UP_127) <= hits
+    for label, lanes in gen_cases.small_root_lanes(case["traces"][0], layer).items():
+        assert lanes == set(range(model.LANES)), label
+
+
+def test_workload_m1_bits_take_both_values_in_every_lane():
+    case = gen_cases.build_case("workload")
+    assert gen_cases.m1_bits_missing(case["layer"].m1) == []
