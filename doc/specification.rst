@@ -561,11 +561,13 @@ input stream with its expected output stream.
    * - ``corners``
      - One FEATURES tile whose data and parameters reach both saturation limits and exact ties at
        every narrowing step, ``x = -128``, ``n = 0`` from beta = 0 with small ``x``, zero and
-       negative gamma rows, and the square root's carry to ``M = 512``. The generator counts each
+       negative gamma rows, the square root's carry to ``M = 512``, norm sums of 2 to 63 and 128 to
+       191 in every lane, and a requantizer quotient of 127 that rounds up. The generator counts each
        corner in the model and fails if one does not occur.
    * - ``n6``, ``n7``, ``n8``
      - One FEATURES tile at the right edge with the WEIGHTS packet laid out for that ``N``. The
        three cases carry the same tensors and expect the same output.
 
 Ordinary data are chosen so that about 1% of ``x`` and 3% to 4% of ``y`` saturate, with both spread
-over the INT8 range (rms about 40 and 50).
+over the INT8 range (rms about 40 and 50). The gains m1 run from 16 to 255, and every bit of m1 is 0
+in some tile and 1 in another in each lane.

@@ -24,9 +24,9 @@ the runs named in each row, recorded in `runs/` with their commits; the bench fi
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Layer-tile cycles at N = 6 | at most 240,000 / N = 40,000 | 36,791 (FIGURE cycles) | sign-off bench `workload`, commit 4980ee4 |
-| Bench | every run passes | 9 of 9 runs pass, 31 s together | sign-off bench, commit 4980ee4 |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (2 proved equivalent), 20 of 20 | sign-off mutants, commit ad1cf5b |
+| Layer-tile cycles at N = 6 | at most 240,000 / N = 40,000 | 36,791 (FIGURE cycles) | sign-off bench `workload`, commit 8a0648d |
+| Bench | every run passes | 9 of 9 runs pass, 31 s together | sign-off bench, commit 8a0648d |
+| Mutants | 85% of 30, 70% of 20 in control | engine 28 of 30 (2 proved equivalent), 20 of 20; tile 29 of 30 (1 proved equivalent), 19 of 20 | sign-off mutants, commit 8a0648d |
 | CIN_PER_TILE | 6 to 8, nearest 26,000 cells a tile | 6 | Tile S1 |
 | Tile cells after synthesis | about 26,000 planned | 41,122 (+58%) | Tile S1 |
 | Top's own cells after synthesis | about 14,000 planned | 39,631 (36,805 logic) | Engine P1 |
