@@ -19,8 +19,8 @@ The specification, the interface, the integration notes and the design review ar
 ## Status
 
 Full RTL, testbench, reference model and constraints, with both levels placed at full size and the
-tile routed to GDS. Nothing is signed off yet. The figures below come from commit
-the runs named in each row, recorded in `runs/` with their commits; the bench figures come from commit ad1cf5b.
+tile routed to GDS. Nothing is signed off yet. Each figure below comes from the run named in its
+row, and `runs/index.rst` gives that run's commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -28,7 +28,7 @@ the runs named in each row, recorded in `runs/` with their commits; the bench fi
 | Bench | every run passes | 9 of 9 runs pass, 31 s together | sign-off bench, commit 8a0648d |
 | Mutants | 85% of 30, 70% of 20 in control | engine 28 of 30 (2 proved equivalent), 20 of 20; tile 29 of 30 (1 proved equivalent), 19 of 20 | sign-off mutants, commit 8a0648d |
 | CIN_PER_TILE | 6 to 8, nearest 26,000 cells a tile | 6 | Tile S1 |
-| Tile cells after synthesis | about 26,000 planned | 41,122 (+58%) | Tile S1 |
+| Tile cells after synthesis | about 26,000 planned | 41,122 (+58%), neither padded nor cut | Tile S1 |
 | Top's own cells after synthesis | about 14,000 planned | 39,631 (36,805 logic) | Engine P1 |
 | Tile setup at SS, placed | WNS no worse than about -50 ps | +18.9 ps, TNS 0 | Tile P1 |
 | Engine setup at SS, placed | WNS no worse than about -50 ps | +4.8 ps, TNS 0, hold +1.8 ps | Engine P2 |
@@ -52,8 +52,10 @@ both levels within the timing target, and the tile's layout to GDS with 25 sign-
 Open: the tile's gatesim (its fix in the RTL's simulation-only assertions is not yet rerun), the
 tile's clock insertion delay (258 ps against 200 ps), the engine's clock tree, routing, GDS and every
 sign-off check that needs its layout, the engine's scan stitching, the flat timing, insertion and
-skew scripts across the hierarchy, coverage, and RTL freeze. `signoff/pending` and
-`tb/pending` list each open item with its figure and reason.
+skew scripts across the hierarchy, coverage, and RTL freeze. The engine's stock clock tree (Engine
+C1) missed setup by 319 ps, which confirms that the planned trunk and H-tree are needed.
+`signoff/pending` lists each open item with its figure and reason. Sign-off accepts only one list of
+open items, so the bench's items stand there too and `tb/pending` is not kept.
 
 ## Tools
 
