@@ -20,7 +20,7 @@ The specification, the interface, the integration notes and the design review ar
 
 Full RTL, testbench, reference model and constraints, with both levels placed at full size and the
 tile routed to GDS. Nothing is signed off yet. Each figure below comes from the run named in its
-row, and `runs/index.rst` gives that run's commit.
+row, and the run table in `runs/` gives that run's commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
