@@ -71,6 +71,17 @@ module ste_engine (
     .rst_n_sync(apb_rst_n_c)
   );
 
+  // The output stream at the east end has a synchronizer of its own on the raw pin, because the
+  // west one is several hundred microns away and the stream must leave no beat after the second
+  // edge of a reset.
+  logic rst_n_east;
+
+  ste_reset_sync u_core_reset_east (
+    .clk       (clk),
+    .rst_n_raw (rst_n),
+    .rst_n_sync(rst_n_east)
+  );
+
   // Regional copies of the core reset
   // The stream ports and the crossings take the synchronized reset directly, because no port may
   // take a transfer once the reset is through its synchronizer. The band centre and the gather root
@@ -229,7 +240,7 @@ module ste_engine (
 
   ste_output_stream u_output_stream (
     .clk          (clk),
-    .rst_n        (rst_n_c),
+    .rst_n        (rst_n_east),
     .test_mode    (test_mode),
     .push         (push),
     .push_data    (push_data),
@@ -245,7 +256,7 @@ module ste_engine (
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n_c) begin
+    if (!rst_n_east) begin
       block_taken <= 1'b0;
     end else begin
       block_taken <= m_axis_tvalid & m_axis_tready & m_axis_tlast;
