@@ -30,8 +30,8 @@ about 850 ps down the tree at the east end. The worst setup path runs from the c
 synchronizer at the west end to a clock gate of the output stream at the east end, about 720 ps of
 wire and buffers. The output stream takes the synchronized reset directly, because no beat may be
 taken from the second edge after the reset on, so the regional register used for the band centre
-does not apply there. A second reset synchronizer at the east end, fed from the raw pin, would keep
-that promise. The dequantizer's scale select misses by about 310 ps against the skew between its
+does not apply there. Commit fb8f46c gives the output stream a second reset synchronizer at the east
+end, fed from the raw pin, which keeps that promise. Its effect on the tree has not been run yet. The dequantizer's scale select misses by about 310 ps against the skew between its
 gated scale registers and the lane registers.
 
 Decision: the engine needs the planned trunk and H-tree with the tile pins reached early by the
