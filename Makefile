@@ -6,7 +6,7 @@ export TMPDIR := /tmp
 PYTHON ?= python3
 
 .PHONY: all ci model cases unit param bench bench-engine bench-tile coverage coverage-engine coverage-tile \
-        mutants mutants-engine mutants-tile early check check-placed-tile signoff views clean
+        mutants mutants-engine mutants-tile early check check-placed-tile signoff signoff-tile signoff-engine views clean
 
 all: tile-place engine-place
 
@@ -74,18 +74,31 @@ check: tile-check check-placed-tile
 ci: model unit fourstate-rtl bench coverage mutants tile-place check early
 
 # Full sign-off from the sources: both levels to GDS, the sign-off command at each level, then the
-# own checks. Every step runs, and the target fails at the end if any of them failed.
+# own checks. Every step runs, and the target fails at the end if any of them failed. The tile's
+# sign-off runs while the engine is built; the engine's sign-off and the own checks then run side
+# by side. A step that cannot run (the engine failed to build) counts as failed.
 SIGNOFF_DIR = build/signoff
-SIGNOFF_STEPS = scan-tile scan-engine fourstate-tile-netlist fourstate-engine-netlist tile-clock \
-                tile-check-routed checks
+SIGNOFF_JOBS ?= 6
+SIGNOFF_LATE_STEPS = signoff-engine scan-tile scan-engine fourstate-tile-netlist fourstate-engine-netlist \
+                     tile-clock tile-check-routed checks
 
-signoff: engine-final tile-views
+signoff-tile: tile-views
+	signoff run signoff/tile.toml -j 4 --out $(SIGNOFF_DIR)/tile
+
+signoff-engine: engine-final tile-views
+	signoff run signoff/engine.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/engine
+
+signoff-step-%:
+	@$(MAKE) --no-print-directory $* || echo "$*" >> $(SIGNOFF_DIR)/failed
+
+signoff: tile-views
 	@mkdir -p $(SIGNOFF_DIR) && rm -f $(SIGNOFF_DIR)/failed
-	signoff run signoff/tile.toml --out $(SIGNOFF_DIR)/tile || echo "signoff tile" >> $(SIGNOFF_DIR)/failed
-	signoff run signoff/engine.toml --out $(SIGNOFF_DIR)/engine || echo "signoff engine" >> $(SIGNOFF_DIR)/failed
-	@for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step || echo "$$step" >> $(SIGNOFF_DIR)/failed; \
-	done
+	@$(MAKE) --no-print-directory -j 2 signoff-step-signoff-tile signoff-step-engine-final
+	@if grep -qx engine-final $(SIGNOFF_DIR)/failed 2>/dev/null; then \
+	  for step in $(SIGNOFF_LATE_STEPS); do echo "$$step (not run: engine-final failed)" >> $(SIGNOFF_DIR)/failed; done; \
+	else \
+	  $(MAKE) --no-print-directory -j 3 $(addprefix signoff-step-,$(SIGNOFF_LATE_STEPS)); \
+	fi
 	@if [ -s $(SIGNOFF_DIR)/failed ]; then echo "make signoff: failed:"; cat $(SIGNOFF_DIR)/failed; exit 1; fi
 	@echo "make signoff: every step passed"
 

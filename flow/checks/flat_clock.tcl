@@ -39,6 +39,10 @@ puts "flat clock: insertion = late rising arrival at each flop's clock pin minus
 set unclocked {}
 foreach clock {clk pclk} {
   foreach pin [all_registers -edge_triggered -clock_pins -clock $clock] {
+    # The SRAMs are registers to the timer, but no flops: their clock pins are reported below.
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "fakeram7_256x256"} {
+      continue
+    }
     set name [get_full_name $pin]
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival] || abs($arrival) > 1e9} {

@@ -81,3 +81,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ENGINE_ROOT)/flow/scripts/engine_post_cts.tcl
 export PRE_FINAL_REPORT_TCL = $(ENGINE_ROOT)/flow/scripts/engine_layer_rc.tcl
+
+# The design repairs keep 20% of the slew and capacitance limits in hand. Without it, Engine R1's
+# extracted layout had 281 pins over the slew limit at SS, the worst at 0.567 ns against 0.32.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
+# ECO on the routed database, before the fillers: repairs with extracted parasitics, hold of the
+# scan inputs, and the detailed router's leftover violations (engine_eco.tcl)
+export PRE_FILLCELL_TCL = $(ENGINE_ROOT)/flow/scripts/engine_eco.tcl

@@ -33,6 +33,9 @@ $(ENGINE_STAMPS)/cts.sha: FORCE
 	@scripts/stamp.sh $@ $(addprefix $(ENGINE_SCRIPTS)/, engine_pre_cts.tcl engine_scan_stitch.tcl \
 	  engine_post_cts.tcl)
 
+$(ENGINE_STAMPS)/eco.sha: FORCE
+	@scripts/stamp.sh $@ $(ENGINE_SCRIPTS)/engine_eco.tcl $(ENGINE_SCRIPTS)/connect_supplies.tcl
+
 $(ENGINE_STAMPS)/final.sha: FORCE
 	@scripts/stamp.sh $@ $(ENGINE_SCRIPTS)/engine_layer_rc.tcl
 
@@ -58,8 +61,12 @@ $(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/3_place.odb $(ENGINE_STAMPS)/cts.
 $(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE_RESULTS)/4_cts.odb
 	$(ENGINE_ORFS) do-5_1_grt
 
-$(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_1_grt.odb
-	$(ENGINE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(ENGINE_RESULTS)/5_2_route.odb: $(ENGINE_RESULTS)/5_1_grt.odb
+	$(ENGINE_ORFS) do-5_2_route
+
+# The ECO stage runs ahead of the fillers, on the detailed router's database (engine_eco.tcl).
+$(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_2_route.odb $(ENGINE_STAMPS)/eco.sha
+	$(ENGINE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(ENGINE_RESULTS)/6_final.odb: $(ENGINE_RESULTS)/5_route.odb $(ENGINE_STAMPS)/final.sha
 	$(ENGINE_ORFS) do-finish

@@ -121,12 +121,21 @@ if {$mode eq "func" && $chains} {
   set_false_path -to [get_ports {scan_out[*]}]
 }
 
-# The flow times the shift paths at the func clock, so only the chains' own links are kept.
-# Paths from the test pins and scan ports are timed in shift mode at sign-off.
+# In func mode case analysis holds scan_en at 0, so every scan flop's mux selects D and no
+# register takes its SI pin. The timer still checks SI, so the path from a scan input to the
+# first flop of its chain is false in this mode. tests/fourstate/fourstate_engine_tb.sv holds
+# the scan inputs unknown in functional mode and fails on any unknown control output.
+if {$mode eq "func" && $chains} {
+  set_false_path -from [get_ports {scan_in[*]}]
+}
+
+# The flow times the shift paths at the func clock, so only the chains' own links are kept,
+# with the hold of the scan inputs, which shift mode checks against the mean clock arrival.
+# Setup from the test pins and scan ports is timed in shift mode at sign-off.
 if {$mode eq "flow"} {
   set_false_path -from [get_ports {scan_en test_mode}]
   if {$chains} {
-    set_false_path -from [get_ports {scan_in[*]}]
+    set_false_path -setup -from [get_ports {scan_in[*]}]
     set_false_path -to [get_ports {scan_out[*]}]
   }
 }

@@ -180,8 +180,12 @@ for {set round 0} {$round < 3} {incr round} {
       $region [llength $sinks] $registers $tile_flops [expr {$offset > 0 ? $stages : -$stages}]]
     for {set stage 0} {$stage < $stages} {incr stage} {
       if {$offset > 0} {
+        # A tile is never delayed to meet late registers: its flops would then end up later
+        # still, and the skew across the hierarchy grows (Engine R1: tiles 1 and 5).
         if {![remove_delay $region]} {
-          add_delay [$tile findITerm clk] "clk_${region}_t${round}_$stage"
+          puts [format "engine_post_cts: %-8s registers stay %.1f ps after the tile flops" \
+            $region $offset]
+          break
         }
       } else {
         set register_buffer [[$register_node getFirstOutput] getInst]
@@ -219,6 +223,23 @@ foreach inst [[ord::get_db_block] getInsts] {
     $inst setPlacementStatus FIRM
   }
 }
+
+# The trunk and H-tree nets must still run from one of our buffers to the next: in Engine R1 the
+# tree builder's net repair put five repeaters on them (wire* and max_length*), which added about
+# 100 ps of insertion and unbalanced the H-tree.
+foreach name [lsort [array names ::trunk_pair]] {
+  set net [[[[ord::get_db_block] findInst $name] findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads [[$iterm getInst] getName]
+    }
+  }
+  if {[lsort $loads] ne [lsort $::trunk_pair($name)]} {
+    error "engine_post_cts: the trunk net of $name drives [lsort $loads], not [lsort $::trunk_pair($name)]"
+  }
+}
+puts "engine_post_cts: [array size ::trunk_pair] trunk and H-tree nets are as built"
 
 repair_timing_helper
 detailed_placement

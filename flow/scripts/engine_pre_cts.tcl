@@ -293,6 +293,22 @@ foreach net $::trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
+# No repair may buffer these nets or resize their buffers. The estimates see them as narrow wire,
+# and in Engine R1 the tree builder's net repair put five small repeaters on the trunk and the
+# H-tree, about 100 ps of insertion. engine_post_cts.tcl checks that each net is as built.
+foreach net $::trunk_nets {
+  $net setDoNotTouch 1
+  set driver [[$net getFirstOutput] getInst]
+  $driver setDoNotTouch 1
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads [[$iterm getInst] getName]
+    }
+  }
+  set ::trunk_pair([$driver getName]) $loads
+}
+
 # The tree builder grows trees on the tap nets, behind every clock gate and on pclk only. Our
 # trunk and branches stay as they are.
 set tree_nets {}

@@ -112,7 +112,9 @@ module fourstate_engine_tb;
     m_axis_tready = 1'b1;
     scan_en = 1'b0;
     test_mode = 1'b0;
-    scan_in = '0;
+    // Functional mode: with scan_en at 0 no register takes a scan input (the constraints' false
+    // path from scan_in in func mode), so unknown scan inputs must leave every output known.
+    scan_in = 'x;
 
     #(RESET_LENGTH);
     rst_n = 1'b1;
