@@ -72,11 +72,13 @@ export POST_DETAIL_PLACE_TCL = $(ENGINE_ROOT)/flow/scripts/connect_supplies.tcl
 
 # clock tree and later stages
 # engine_pre_cts.tcl builds the trunk, the H-tree and the column branches of the core clock and
-# adds -clk_nets to these arguments, so the builder grows only the leaf trees.
+# adds -clk_nets to these arguments, so the builder grows only the leaf trees. The top's registers
+# lie far apart, and leaf clusters up to 50 um across left 9 clock pins at 75 ps of slew at TT
+# against 60 (Engine R1), so the clusters are at most 30 um across.
 export PRE_CTS_TCL = $(ENGINE_ROOT)/flow/scripts/engine_pre_cts.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
-                  -sink_clustering_size 30 -sink_clustering_max_diameter 50 \
+                  -sink_clustering_size 30 -sink_clustering_max_diameter 30 \
                   -delay_buffer_derate 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ENGINE_ROOT)/flow/scripts/engine_post_cts.tcl

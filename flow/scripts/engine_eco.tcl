@@ -19,8 +19,8 @@ proc eco_extract {stem} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $::env(OBJECTS_DIR)/$stem.spef
   write_spef $spef
-  foreach corner [sta::corners] {
-    read_spef -corner [$corner name] $spef
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $spef
   }
 }
 eco_extract 5_eco_before
