@@ -1,9 +1,10 @@
 # Engine ECO on the routed database, ahead of the fillers (PRE_FILLCELL_TCL)
 #
-# The fill stage has loaded the detailed router's database. This stage extracts its wires, repairs
-# slew, capacitance and hold against those parasitics, legalizes only what the repairs added or
-# resized, and routes again just the nets that changed and the nets of the router's leftover
-# violations. With nothing to repair and no violation left, the database passes through as it is.
+# The fill stage has loaded the detailed router's database. This stage extracts its wires,
+# repairs slew, capacitance, setup and hold against those parasitics, legalizes only what the
+# repairs added or resized, and routes again just the nets that changed and the nets of the
+# router's leftover violations. With nothing to repair and no violation left, the database passes
+# through as it is.
 
 set block [ord::get_db_block]
 set eco_threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
@@ -65,6 +66,7 @@ global_route -start_incremental
 # Repairs with the extracted parasitics. The engine's own trunk and H-tree stay untouched
 # (do-not-touch since the clock tree stage).
 repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10 -sequence "buffer"
 
 # Only new and resized instances move in legalization.
