@@ -325,6 +325,8 @@ foreach inst [$block getInsts] {
 }
 lappend tree_nets [[[$block findBTerm pclk] getNet] getName]
 # The names go in braces as they stand, since the builder splits the string and looks each up.
-set ::cts_arguments $::env(CTS_ARGS)
-set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[join $tree_nets]}"
+# The builder's net repair is left out: it stops on the do-not-touch trunk nets (RSZ-3006), and
+# the leaf nets that it builds are short.
+set ::cts_arguments [string map {-repair_clock_nets ""} $::env(CTS_ARGS)]
+set ::env(CTS_ARGS) "$::cts_arguments -clk_nets {[join $tree_nets]}"
 puts "engine_pre_cts: [llength $::clock_cells] trunk and branch buffers, trees on [llength $tree_nets] nets"
