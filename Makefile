@@ -78,7 +78,7 @@ ci: model unit fourstate-rtl bench coverage mutants tile-place check early
 # sign-off runs while the engine is built; the engine's sign-off and the own checks then run side
 # by side. A step that cannot run (the engine failed to build) counts as failed.
 SIGNOFF_DIR = build/signoff
-SIGNOFF_JOBS ?= 6
+SIGNOFF_JOBS ?= 8
 SIGNOFF_LATE_STEPS = signoff-engine scan-tile scan-engine fourstate-tile-netlist fourstate-engine-netlist \
                      tile-clock tile-check-routed checks
 
