@@ -36,6 +36,15 @@ proc eco_report {label} {
 }
 eco_report "before the repairs"
 
+# The repairs and the second route stay off unless ENGINE_ECO_REPAIR is 1. In Engine R2 the
+# detailed router, given 908 nets to route again, reported 172,483 violations at 10% of its first
+# pass, broke the connectivity of 4,317 nets and crashed (signal 11), so until the incremental
+# route is mended this stage only reports what it would repair.
+if {![info exists ::env(ENGINE_ECO_REPAIR)] || $::env(ENGINE_ECO_REPAIR) != 1} {
+  puts "engine_eco: repairs off (ENGINE_ECO_REPAIR is not 1); the routed database is unchanged"
+  return
+}
+
 # Nets of the router's leftover violations
 set violation_nets {}
 set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
