@@ -88,8 +88,9 @@ signoff-tile: tile-views
 signoff-engine: engine-final tile-views
 	signoff run signoff/engine.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/engine
 
+# -k, so that one failed own check does not stop the others (Engine R2 lost five that way)
 signoff-step-%:
-	@$(MAKE) --no-print-directory $* || echo "$*" >> $(SIGNOFF_DIR)/failed
+	@$(MAKE) --no-print-directory -k $* || echo "$*" >> $(SIGNOFF_DIR)/failed
 
 signoff: tile-views
 	@mkdir -p $(SIGNOFF_DIR) && rm -f $(SIGNOFF_DIR)/failed

@@ -294,7 +294,10 @@ buffer and the leaf tree.
 Status
 ------
 
-The tile is routed and signed off (Tile R5). Engine R1 balanced its tree against the routed views
-of Tile R4 (a mean tile insertion of 136.7 ps at SS) and reads Tile R5's (133.9 ps) from its
-final stage on; the two tiles have the same abstract. The SRAM timing is typical only, with
-twice the usual derate.
+The tile is routed and signed off (Tile R5). Engine R2, built against Tile R5's views from
+synthesis on, keeps the trunk and H-tree nets as built: they are do-not-touch from the clock tree
+stage on, and the tree builder's own net repair is left out, because it stops on such nets. No tile
+pin is delayed to meet late registers any more. On the extracted layout the tile pins still arrive
+at 445 to 504 ps at SS and the latest flop at 680 ps, and the top's own registers spread over
+143 ps, so the insertion and skew limits are missed (Engine R2 record). The SRAM timing is typical
+only, with twice the usual derate.

@@ -115,3 +115,21 @@ with 5% OCV and 30 ps of setup uncertainty. Each run has a record of its own in 
      - 0
      - 3 (M4, rect only)
      - design area 199,904 um2 (68%) at global route
+   * - Engine R1 sign-off
+     - 1bbf868
+     - whole sign-off run of Engine R1
+     - -90.2 (extracted)
+     - 120 endpoints
+     - -15.4 (FF), -42.5 (shift)
+     - 0
+     - 3 (one spot on the trunk)
+     - SIGNOFF FAIL, record in engine-r1-signoff.rst
+   * - Engine R2
+     - a5b6dbc
+     - make signoff from a clean clone, GDS, sign-off
+     - -7.1 (global route), -83.8 (extracted)
+     - -27.3 (global route)
+     - +20.0 (global route), -21.2 (extracted)
+     - 0
+     - 0
+     - design area 200,001 um2 (68%) at global route

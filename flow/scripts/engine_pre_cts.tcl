@@ -293,6 +293,10 @@ foreach net $::trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
+# Supplies first: global_connect skips a do-not-touch instance, which left the ten trunk buffers'
+# supply pins on no net in Engine R2.
+global_connect
+
 # No repair may buffer these nets or resize their buffers. The estimates see them as narrow wire,
 # and in Engine R1 the tree builder's net repair put five small repeaters on the trunk and the
 # H-tree, about 100 ps of insertion. engine_post_cts.tcl checks that each net is as built.

@@ -13,7 +13,7 @@ It is built on ASAP7 at 1.0 GHz in two levels, the hardened tile (`ste_tile`) an
 
 ![Routed tile (Tile R5), signal metals M2 to M6](doc/images/tile_routed.png)
 
-![Routed engine (Engine R1): the top's own metals M2 to M7 with the supply straps, tiles and SRAMs as outlines](doc/images/engine_routed.png)
+![Routed engine (Engine R2): the top's own metals M2 to M7 with the supply straps, tiles and SRAMs as outlines](doc/images/engine_routed.png)
 
 `make engine-images` draws the placed engine, `make tile-image-routed` the routed tile and
 `make tile-images` the placed tile (`doc/images/tile_placed.png`) and `make engine-image-routed`
@@ -23,10 +23,17 @@ The specification, the interface, the integration notes and the design review ar
 
 ## Status
 
-Both levels are laid out at full size: the tile is routed to GDS and signed off at its own level
-(Tile R5), and the engine is routed to GDS with its own clock trunk and H-tree and its scan
-chains stitched, with three routing violations left (Engine R1). The engine is not signed off. Each figure below names the run that made it,
-and `runs/index.rst` gives that run's commit.
+Both levels are laid out at full size and routed to GDS. The tile is signed off (SIGNOFF PASS,
+Tile R5, and again in the release run below). The engine is not: its sign-off run fails on slack,
+slew, clock slew, supply pins, one gate-level run and four missing wires (Engine R2). Each figure
+below names the run that made it, and `runs/index.rst` gives that run's commit.
+
+Engine R2 is the first `make signoff` from a fresh clone, with the tile's build reused through its
+content stamps. It stopped twice on the way, and each stop was mended by a commit before the run
+went on from the changed stage (the record is `runs/engine-r2-release.rst`). The figures of Engine
+R2 come from commits c1954a6 (synthesis to placement), 4967b7e (clock tree to detailed routing) and
+a5b6dbc (ECO stage, final stage, views and all checks). A later commit connects the trunk buffers'
+supplies in the clock tree stage, which has not been run yet.
 
 RTL freeze: the RTL is frozen as of commit fb8f46c (the files in `rtl/` have not changed since).
 Any later change needs a reason from a report, a review or a failing test. The outlines at the
@@ -56,33 +63,43 @@ freeze are:
 | Tile power, workload at TT | reported | 17.52 mW | Tile R5 sign-off |
 | Tile DRC, LVS | clean | clean | Tile R5 sign-off |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | Tile R5 |
-| SLVT share | at most 32% | 1.64% of 752,605 cells flat (engine at global route and 16 tiles) | Engine R1, `make checks-slvt` |
+| Tile sign-off in the release run | SIGNOFF PASS | SIGNOFF PASS, 26 checks | Engine R2 (`make signoff`, tile stage) |
+| SLVT share | at most 32% | 1.67% of 753,176 cells flat (engine and 16 tiles) | Engine R2, `make checks-slvt` |
 | Engine outline | 2:1 | 768.96 x 384.48 um | Engine P1 |
-| Channels between tiles | at most 12 um | 9.94 to 10.37 um | Engine R1, `make checks-floorplan-engine` |
-| Engine setup at SS | no violation | -11.7 ps, 3 endpoints, TNS -24.5 ps, at global routing | Engine R1 |
-| Engine hold | no violation | +20 ps at global routing, after 12,461 hold buffers | Engine R1 |
-| Flat clock insertion, skew at SS | 600 ps, 100 ps across the hierarchy, 80 ps in a tile | 679 ps and 163.6 ps (both missed), 52.9 ps in a tile, on the extracted engine and tiles | Engine R1, `make checks-clock-slow` |
-| Engine detailed routing | no violation | 3 violations left on M4 (rect only), 1,365,447 um of wire | Engine R1 |
-| Engine sign-off | SIGNOFF PASS | not run yet | |
+| Channels between tiles | at most 12 um | 9.94 to 10.37 um | Engine R2, `make checks-floorplan-engine` |
+| Engine setup at SS | no violation | -7.1 ps (8 endpoints) at global routing; -83.8 ps (120 endpoints) extracted, missed | Engine R2 sign-off |
+| Engine hold | no violation | +20 ps at global routing; -21.2 ps at FF (45 endpoints) extracted, missed | Engine R2 sign-off |
+| Engine slew, capacitance | Liberty limits | 99 pins over the slew limit at SS (worst 0.425 ns against 0.32), missed | Engine R2 sign-off |
+| Flat timing across the hierarchy | no violation | setup -85.6 ps at SS, hold -22.2 ps at FF (functional), missed | Engine R2, `make checks-flat-timing` |
+| Flat clock insertion, skew at SS | 600 ps, 100 ps across the hierarchy, 80 ps in a tile | 680.3 ps and 152.8 ps (both missed), 52.9 ps in a tile; at FF 538.7 ps, 120.8 ps, 44.2 ps | Engine R2, `make checks-clock` |
+| SRAM clock pins ahead of the registers | about 50 ps | 43 to 78 ps ahead of their regions' registers after the tree; 75.7 ps ahead of the mean flop, extracted | Engine R2 |
+| Engine clock slew at TT, port skew | 60 ps, 50 ps | 141.6 ps at 59 pins, 79 ps at one port register, missed | Engine R2 sign-off |
+| Engine IR drop at the bumps | 2.5% | 1.18% VDD, 1.21% VSS | Engine R1 sign-off |
+| Engine detailed routing | no violation | 0 violations from the router; sign-off's rule check finds 4,769 corner-spacing misses on M2 to M7, not explained | Engine R2 |
+| Engine DRC, LVS | clean | DRC clean on 36 of 108 windows; LVS misses 4 M2 wires in the GDS | Engine R2 sign-off |
+| Scan flush, final netlists | no bit lost | all 4 tile chains and 17 engine chains | Engine R2 (`make scan-tile`, `make scan-engine`) |
+| Four-state run, final netlists | no unknown control output | engine passes (363 samples); tile fails 1 of 155 samples | Engine R2 |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF FAIL | Engine R2 (and Engine R1) |
 
 Closed: the RTL of every unit (frozen), the reference model with its vectors, the sign-off bench,
-coverage and mutants, the tile's constraints in both modes, and the tile: placed, clock
-tree within its budget, routed to GDS and signed off (SIGNOFF PASS, Tile R5), with its views for
-the engine.
+coverage and mutants, the tile's constraints in both modes, and the tile: placed, clock tree within
+its budget, routed to GDS and signed off, with its views for the engine. At the engine, the
+structure, crossings, placement, macros, power, IR drop, equivalence with the synthesized netlist
+(the tiles' scan inputs held at 0, which a tile ignores in functional mode), bench, coverage and
+mutants pass. `make views` writes both levels' hand-off views (Engine R2).
 
-Open: the engine. It is placed with its scan chains stitched, its own clock trunk and H-tree
-built and balanced against the tile, globally routed without overflow at -11.7 ps setup, and
-detailed-routed with three M4 violations left (Engine R1). Its final stage (extraction, reports
-and GDS) ran at the end of this session and wrote the GDS (tiles merged), with the flow's own drop analysis at SS reading 4.66% on VDD and 4.97% on VSS against 2.5% (the flow's analysis, not sign-off's), and no whole sign-off run of the engine exists yet. On the extracted
-layout the own flat check reads 679 ps of insertion and 163.6 ps of skew across the hierarchy
-(limits 600 ps and 100 ps). The flat timing on the globally routed database failed setup and
-hold only on paths from the scan inputs, which the engine's constraints still time in functional
-mode. The scan flush and
-the four-state run pass on the engine's clock-tree netlist. The four-state run on the tile's
-final netlist fails on one sample (``scan_out[3:1]`` in the first cycle after reset), and
-``make signoff`` has not been run end to end from a clean checkout. `signoff/pending` lists each
-open item with its figure and cause. Sign-off accepts only one list of open items, so the bench's
-items stand there too and `tb/pending` is not kept.
+Open, all listed in `signoff/pending` with figure and cause: the engine's slack, slew, clock slew
+and port skew on the extracted layout; the flat clock, whose insertion (680 ps) and skew across the
+hierarchy (153 ps) miss at SS; the ECO stage, whose second route crashed the detailed router and
+whose repairs are therefore off; the trunk buffers' supply pins, which the committed clock tree
+stage now connects but which no run has rebuilt; one gate-level run from a random start; four M2
+wires missing from the GDS; 4,769 corner-spacing misses that the router did not report; the
+comparison with the RTL, which needs a synthesis that keeps flop names and does not merge the two
+core reset synchronizers; the tile's four-state run on its final netlist; and the engine's row in
+`runs/signoff.csv`. The release run was made in a clone outside the project's parent folder, so
+sign-off's lock check had no locked copy to compare with there and reported not applicable; the
+lock check passes in the project's own checkout. Sign-off accepts only one list of open items, so
+the bench's items stand in `signoff/pending` too and `tb/pending` is not kept.
 
 The plan asks for the H-tree on double-width M7. The kit's M4 to M7 width tables allow the minimum
 width or five times it and nothing between, so the trunk and H-tree use the fivefold widths
@@ -100,7 +117,7 @@ SIGNOFF PASS from `signoff` counts as signed off.
 | Command | What it does |
 |---|---|
 | `make ci` | The CI test (`.ci/run` calls it): the model's tests, the unit benches, the four-state reset run, sign-off's lock, design, bench, coverage and mutant checks at both levels, the tile flow through detailed placement, the floorplan and placed-database checks, and `signoff --early` on the placed tile and the engine's synthesized netlist. It took 32 minutes on a clean clone of commit 3cf078b, before the coverage check (about 2 minutes more) joined it. |
-| `make signoff` | Both levels to GDS from the sources (the engine waits for the tile's routed views), `signoff run` at both levels, and the own checks: the scan shift and four-state runs on both final netlists, the tile's clock tree and routed-floorplan checks, and `make checks`. Every step runs, and the target fails at the end if any of them failed. It takes several hours. |
+| `make signoff` | Both levels to GDS from the sources (the engine waits for the tile's routed views), `signoff run` at both levels, and the own checks: the scan shift and four-state runs on both final netlists, the tile's clock tree and routed-floorplan checks, and `make checks`. Every step runs, and the target fails at the end if any of them failed. From a fresh clone with the tile's build reused, the engine took about 2.6 hours to GDS and the sign-off steps about an hour more (Engine R2). |
 | `make views` | The hand-off views of both levels in `build/views`: GDS, LEF, SS, TT and FF Liberty (each written in a session of its own corner), netlist, SPEF and SDC |
 | `make checks` | Flat timing across the hierarchy (setup at SS and hold at FF, functional and shift modes), flat clock insertion and skew, SLVT share, channel widths, tile utilization at the floorplan and sliced flops on the routed tile; `make checks-tests` runs each on a bad input |
 | `make tile-final`, `make engine-final` | Each level to GDS; a stage reruns only when the content of its inputs changed |
