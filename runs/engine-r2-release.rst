@@ -80,7 +80,8 @@ Sign-off and own checks
 -----------------------
 
 The tile's sign-off in the same run ended in SIGNOFF PASS (26 checks). The engine's run ended in
-SIGNOFF FAIL. It passed size, crossings, placement, structure, design, equivalence (with the tiles'
+SIGNOFF FAIL after 65 minutes on eight jobs, and the whole ``make signoff`` after the last restart
+took 93 minutes. It passed size, crossings, placement, structure, design, equivalence (with the tiles'
 scan inputs held at 0), bench, coverage, parasitics, corners, power, macros, exceptions,
 constrained, sdc and mutants. Its misses, each new against Engine R1 where marked:
 
@@ -95,14 +96,18 @@ constrained, sdc and mutants. Its misses, each new against Engine R1 where marke
    grid        20 supply pins are on no net: clk_south/VDD, clk_trunk_1/VDD, ...      (new)
    gatesim     final, seed1, all nine runs: ste_tile.sv:356 shadow_load_before_swap   (new)
    lvs         gds/wires: 4 wires of the database are missing from the GDS (M2)       (new)
+   drc         V1.M2.EN.2: 41826, M3.S.6: 2694, M2.S.6: 445, V1.S.3: 9, M4.S.2: 2    (new)
+   ir          error: the current of clk_south, clk_trunk_1, clk_trunk_0 and 7 more
+               cannot be counted, since their supply pins are on no supply net       (new)
    routing     Corner_Spacing on M2 to M7: 460, 3204, 928, 164, 9 and 4              (new)
    rtl         s_axis_tready; 1833 of 7038 registers; 37 SRAM pins (90 RTL registers unpaired)
 
 The supply pins are those of the ten do-not-touch trunk buffers, which global_connect skips; the
 clock tree stage now connects them first, but no run has rebuilt it. The gate-level miss appears
 from one random start only (seed2, seed3 and all ones pass, as does the synthesized netlist), and
-we have not found the register behind it. The missing wires and the corner-spacing misses are not
-explained: the detailed router reported no violation, and Engine R1 had neither.
+we have not found the register behind it. The missing wires, the DRC misses and the corner-spacing misses of
+the rule check are not explained: the detailed router reported no violation, and Engine R1, routed
+with the same settings, had none of them. The first DRC misses lie near x = 500 um, y = 160 um.
 
 The own checks on the final netlists (``make signoff`` stopped the rest of ``make checks`` at the
 first failure, so they were run again with ``make -k``, and the Makefile now passes -k):
@@ -116,6 +121,8 @@ first failure, so they were run again with ``make -k``, and the Makefile now pas
    tile_clock slow: 5576 flops, insertion 117.5 to 170.3 ps (mean 151.6), skew 52.8 ps
    flat_timing_func_slow: FAIL setup slack -85.6 ps
    flat_timing_func_fast: FAIL hold slack -22.2 ps
+   flat_timing_shift_slow: PASS flat setup at the slow corner in shift mode
+   flat_timing_shift_fast: FAIL hold slack -22.2 ps
    flat_clock_slow: FAIL insertion 680.3 ps, limit 600 ps
    flat_clock_slow: FAIL skew across the hierarchy 152.8 ps, limit 100 ps
    flat_clock_slow: PASS skew within a tile 52.9 ps (tile 2), limit 80 ps

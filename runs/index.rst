@@ -131,5 +131,5 @@ with 5% OCV and 30 ps of setup uncertainty. Each run has a record of its own in 
      - -27.3 (global route)
      - +20.0 (global route), -21.2 (extracted)
      - 0
-     - 0
-     - design area 200,001 um2 (68%) at global route
+     - router 0; sign-off DRC 44,977 and 4,781 rule-check misses
+     - design area 200,001 um2 (68%) at global route; SIGNOFF FAIL

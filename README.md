@@ -25,7 +25,8 @@ The specification, the interface, the integration notes and the design review ar
 
 Both levels are laid out at full size and routed to GDS. The tile is signed off (SIGNOFF PASS,
 Tile R5, and again in the release run below). The engine is not: its sign-off run fails on slack,
-slew, clock slew, supply pins, one gate-level run and four missing wires (Engine R2). Each figure
+slew, clock slew, supply pins, one gate-level run, DRC, its routing rule check and four missing
+wires (Engine R2). Each figure
 below names the run that made it, and `runs/index.rst` gives that run's commit.
 
 Engine R2 is the first `make signoff` from a fresh clone, with the tile's build reused through its
@@ -70,13 +71,13 @@ freeze are:
 | Engine setup at SS | no violation | -7.1 ps (8 endpoints) at global routing; -83.8 ps (120 endpoints) extracted, missed | Engine R2 sign-off |
 | Engine hold | no violation | +20 ps at global routing; -21.2 ps at FF (45 endpoints) extracted, missed | Engine R2 sign-off |
 | Engine slew, capacitance | Liberty limits | 99 pins over the slew limit at SS (worst 0.425 ns against 0.32), missed | Engine R2 sign-off |
-| Flat timing across the hierarchy | no violation | setup -85.6 ps at SS, hold -22.2 ps at FF (functional), missed | Engine R2, `make checks-flat-timing` |
+| Flat timing across the hierarchy | no violation | setup -85.6 ps at SS, hold -22.2 ps at FF in both modes, missed; shift setup passes | Engine R2, `make checks-flat-timing` |
 | Flat clock insertion, skew at SS | 600 ps, 100 ps across the hierarchy, 80 ps in a tile | 680.3 ps and 152.8 ps (both missed), 52.9 ps in a tile; at FF 538.7 ps, 120.8 ps, 44.2 ps | Engine R2, `make checks-clock` |
 | SRAM clock pins ahead of the registers | about 50 ps | 43 to 78 ps ahead of their regions' registers after the tree; 75.7 ps ahead of the mean flop, extracted | Engine R2 |
 | Engine clock slew at TT, port skew | 60 ps, 50 ps | 141.6 ps at 59 pins, 79 ps at one port register, missed | Engine R2 sign-off |
-| Engine IR drop at the bumps | 2.5% | 1.18% VDD, 1.21% VSS | Engine R1 sign-off |
-| Engine detailed routing | no violation | 0 violations from the router; sign-off's rule check finds 4,769 corner-spacing misses on M2 to M7, not explained | Engine R2 |
-| Engine DRC, LVS | clean | DRC clean on 36 of 108 windows; LVS misses 4 M2 wires in the GDS | Engine R2 sign-off |
+| Engine IR drop at the bumps | 2.5% | 1.18% VDD, 1.21% VSS (Engine R1); not judged on Engine R2, whose trunk buffers have no supply | Engine R1 and R2 sign-off |
+| Engine detailed routing | no violation | 0 violations from the router; sign-off's rule check finds 4,769 corner-spacing and 12 end-of-line misses on M2 to M7, not explained | Engine R2 |
+| Engine DRC, LVS | clean | DRC: 41,826 V1 enclosure and 3,139 M2/M3 corner-spacing misses and a few more, not explained (Engine R1: one trunk spot); LVS misses 4 M2 wires in the GDS | Engine R2 sign-off |
 | Scan flush, final netlists | no bit lost | all 4 tile chains and 17 engine chains | Engine R2 (`make scan-tile`, `make scan-engine`) |
 | Four-state run, final netlists | no unknown control output | engine passes (363 samples); tile fails 1 of 155 samples | Engine R2 |
 | Engine sign-off | SIGNOFF PASS | SIGNOFF FAIL | Engine R2 (and Engine R1) |
@@ -84,14 +85,16 @@ freeze are:
 Closed: the RTL of every unit (frozen), the reference model with its vectors, the sign-off bench,
 coverage and mutants, the tile's constraints in both modes, and the tile: placed, clock tree within
 its budget, routed to GDS and signed off, with its views for the engine. At the engine, the
-structure, crossings, placement, macros, power, IR drop, equivalence with the synthesized netlist
+structure, crossings, placement, macros, power, equivalence with the synthesized netlist
 (the tiles' scan inputs held at 0, which a tile ignores in functional mode), bench, coverage and
-mutants pass. `make views` writes both levels' hand-off views (Engine R2).
+mutants pass, and Engine R1's IR drop at the bump points passed. `make views` writes both levels' hand-off views (Engine R2).
 
 Open, all listed in `signoff/pending` with figure and cause: the engine's slack, slew, clock slew
 and port skew on the extracted layout; the flat clock, whose insertion (680 ps) and skew across the
 hierarchy (153 ps) miss at SS; the ECO stage, whose second route crashed the detailed router and
-whose repairs are therefore off; the trunk buffers' supply pins, which the committed clock tree
+whose repairs are therefore off; DRC and the rule check of the routed layout, which find tens of
+thousands of via-enclosure and corner-spacing misses that the router did not report; the trunk
+buffers' supply pins (and with them the drop analysis), which the committed clock tree
 stage now connects but which no run has rebuilt; one gate-level run from a random start; four M2
 wires missing from the GDS; 4,769 corner-spacing misses that the router did not report; the
 comparison with the RTL, which needs a synthesis that keeps flop names and does not merge the two
