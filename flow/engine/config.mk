@@ -46,6 +46,8 @@ export SYNTH_CANONICALIZE_TCL = $(ENGINE_ROOT)/flow/scripts/engine_synth.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 export ADDER_MAP_FILE :=
 export SYNTH_HIERARCHICAL = 0
+# State machines keep the RTL's encoding (see engine_synth.tcl).
+export SYNTH_ARGS = -nofsm
 
 # floorplan
 # 2:1 outline from the tile's 85.104 x 118.26 um, with 1.08 um of core margin.

@@ -30,11 +30,12 @@ $(ENGINE_STAMPS)/place.sha: FORCE
 	@scripts/stamp.sh $@ $(ENGINE_SCRIPTS)/engine_global_place.tcl $(ENGINE_SCRIPTS)/connect_supplies.tcl
 
 $(ENGINE_STAMPS)/cts.sha: FORCE
-	@scripts/stamp.sh $@ $(addprefix $(ENGINE_SCRIPTS)/, engine_pre_cts.tcl engine_scan_stitch.tcl \
+	@scripts/stamp.sh $@ $(addprefix $(ENGINE_SCRIPTS)/, engine_pre_cts.tcl engine_scan_stitch.tcl engine_port_registers.tcl \
 	  engine_post_cts.tcl)
 
 $(ENGINE_STAMPS)/eco.sha: FORCE
-	@scripts/stamp.sh $@ $(ENGINE_SCRIPTS)/engine_eco.tcl $(ENGINE_SCRIPTS)/connect_supplies.tcl
+	@scripts/stamp.sh $@ $(addprefix $(ENGINE_SCRIPTS)/, engine_eco.tcl tile_final_extract.tcl engine_port_registers.tcl \
+	  connect_supplies.tcl)
 
 $(ENGINE_STAMPS)/final.sha: FORCE
 	@scripts/stamp.sh $@ $(ENGINE_SCRIPTS)/engine_layer_rc.tcl

@@ -10,16 +10,41 @@ set block [ord::get_db_block]
 set eco_threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
 set_thread_count $eco_threads
 
+# Supplies of the do-not-touch trunk and H-tree buffers, which global_connect skips. The clock
+# tree stage connects them before they become do-not-touch; this repeats it for databases built
+# before that (Engine R2).
+set untouchable {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend untouchable $inst
+  }
+}
+global_connect
+foreach inst $untouchable {
+  $inst setDoNotTouch 1
+}
+puts "engine_eco: supplies connected on [llength $untouchable] do-not-touch instances"
+
 # The project's constraints in flow mode, as in the clock tree stage (SDC_FILE is unset here).
 set ::clock_tree_built 1
 read_sdc $::env(ENGINE_SDC)
 set_propagated_clock [all_clocks]
 
 # Parasitics of the routed wires, for both corners (one set of extraction rules serves both).
+# extract_parasitics rewrites the wires it measures (odb::orderWires), and the rewrite is not
+# geometry-preserving: in Engine R2 it left 41,826 V1 enclosure misses, 4,769 corner-spacing misses
+# and 4 lost M2 wires in the GDS. So the extraction runs in a session of its own, on a copy of the
+# database as it stands, and this session only reads the SPEF.
+set ::eco_extract_script [file join [file dirname [file normalize [info script]]] tile_final_extract.tcl]
 proc eco_extract {stem} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set odb $::env(OBJECTS_DIR)/$stem.odb
   set spef $::env(OBJECTS_DIR)/$stem.spef
-  write_spef $spef
+  write_db $odb
+  exec env TILE_EXTRACT_ODB=$odb TILE_EXTRACT_SPEF=$spef \
+    openroad -exit -no_init $::eco_extract_script \
+    >@ stdout 2>@ stderr
+  file delete $odb
   foreach corner [sta::scenes] {
     read_spef -corner $corner $spef
   }
@@ -71,6 +96,10 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# Stream port registers that come early on the extracted clock get delay at their clock pins.
+source [file join [file dirname $::eco_extract_script] engine_port_registers.tcl]
+balance_port_registers clk_eco_port 18.0
 
 # Repairs with the extracted parasitics. The engine's own trunk and H-tree stay untouched
 # (do-not-touch since the clock tree stage).

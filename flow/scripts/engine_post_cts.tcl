@@ -71,6 +71,89 @@ if {$gate_count} {
   estimate_parasitics -placement
 }
 
+# long leaves
+# A leaf of the tree builder can spread its registers over 50 um or more, and behind the weight
+# gates' copies such leaves reached 141.6 ps of slew at TT in Engine R2 (limit 60). The builder's
+# own net repair stops on the do-not-touch trunk (RSZ-3006), and repair_clock_nets buffers only
+# wires over 173 um. So a leaf whose registers span more than 40 um (half perimeter) is split into
+# groups of at most 30 um, and its driver is copied for every further group, fed from the same net,
+# so that the depth of the tree stays as it is.
+proc leaf_groups {sinks limit} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $limit || [llength $sinks] < 4} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [leaf_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [leaf_groups [lrange $sorted $half end] $limit]]
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set split_leaves 0
+set leaf_copies 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [$net isDoNotTouch]} {
+    continue
+  }
+  set buffer [$driver getInst]
+  if {![string match clkbuf_* [$buffer getName]] && ![string match clk_gate*_leaf* [$buffer getName]]} {
+    continue
+  }
+  set sinks {}
+  set registers_only 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {![$master isSequential] || [string match fakeram* [$master getName]]} {
+      set registers_only 0
+      break
+    }
+    lassign [centre_of [list $iterm]] x y
+    lappend sinks [list $iterm $x $y]
+  }
+  if {!$registers_only} {
+    continue
+  }
+  set groups [leaf_groups $sinks [expr {40 * $dbu}]]
+  if {[llength $groups] == 1} {
+    continue
+  }
+  set groups [leaf_groups $sinks [expr {30 * $dbu}]]
+  incr split_leaves
+  set feed [[$buffer findITerm A] getNet]
+  $buffer setLocation {*}[centre_of [lmap sink [lindex $groups 0] {lindex $sink 0}]]
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    set copy [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_split[incr index]"]
+    set output [odb::dbNet_create $block "[$net getName]_split$index"]
+    $output setSigType CLOCK
+    [$copy findITerm A] connect $feed
+    [$copy findITerm Y] connect $output
+    set pins [lmap sink $group {lindex $sink 0}]
+    foreach iterm $pins {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $copy setLocation {*}[centre_of $pins]
+    $copy setPlacementStatus PLACED
+    incr leaf_copies
+  }
+}
+puts "engine_post_cts: $split_leaves long leaves split, $leaf_copies leaf buffers added"
+if {$leaf_copies} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # tile insertion
 # The tile's slow view gives its own insertion as the clock pin's clock tree path arcs.
 proc tile_insertion {liberty} {
@@ -197,6 +280,13 @@ for {set round 0} {$round < 3} {incr round} {
   if {!$added} {
     break
   }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# port registers of the core clock
+source [file join [file dirname [info script]] engine_port_registers.tcl]
+if {[balance_port_registers clk_port $stage_delay]} {
   detailed_placement
   estimate_parasitics -placement
 }

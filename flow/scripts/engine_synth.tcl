@@ -9,3 +9,12 @@ foreach cell [split [string trim [tee -q -s result.string select -list ste_engin
     }
   }
 }
+
+# Registers keep their RTL identity
+# Flat synthesis otherwise merges equal registers (the two core reset synchronizers, the
+# duplicated activation address registers), folds registers that only ever hold 1 and re-encodes
+# state machines, and sign-off's RTL comparison then finds RTL registers without a partner. The
+# small register arrays are mapped to flops here so that their flops are kept too.
+memory_collect
+memory_map
+setattr -set keep 1 {t:$dff}
