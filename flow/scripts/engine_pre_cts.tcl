@@ -149,7 +149,6 @@ lappend ::trunk_nets $centre
 # quarter node is three buffers and the same wire from the centre. A quarter node feeds the two
 # columns on either side of it.
 set column_nodes [dict create]
-set ::quarter_nets {}
 foreach side {north south} {
   set y [dict get $strip_y $side]
   set root [clock_buffer clk_${side} $::trunk_buffer $centre_x $y $centre]
@@ -164,7 +163,6 @@ foreach side {north south} {
       set quarter_x [expr {([lindex $pair 0] + [lindex $pair 1]) / 2.0}]
       set quarter_net [clock_buffer clk_${side}_q[expr {2 * $half + $quarter}] $::trunk_buffer \
         $quarter_x $y $half_net]
-      lappend ::quarter_nets $quarter_net
       foreach member {0 1} {
         dict set column_nodes $side [expr {4 * $half + 2 * $quarter + $member}] $quarter_net
       }
@@ -190,7 +188,13 @@ foreach side {north south} {
 
     set tile [expr {$side eq "north" ? 2 * $column : 2 * $column + 1}]
     set tile_inst [$block findInst "g_tile\\\[$tile\\\].u_tile"]
-    [$tile_inst findITerm clk] connect $node
+
+    # A buffer at the tile's clock pin keeps the pin's slew low. Driven straight from the quarter
+    # node over about 100 um of narrow wire, the tile pins had 67 to 96 ps of slew at TT in Engine
+    # R2, against 60.
+    set tile_pin [$tile_inst findITerm clk]
+    lassign [pin_centre $tile_pin] pin_x pin_y
+    $tile_pin connect [clock_buffer clk_${region}_pin $::clock_buffer $pin_x $pin_y $node]
 
     set net $node
     for {set stage 0} {$stage < $initial_delay} {incr stage} {
@@ -286,12 +290,12 @@ foreach iterm $sram_pins {
   $iterm connect $sram_net
 }
 
-# The trunk and the H-tree are routed five times as wide as a minimum wire, the narrowest width
-# above it in the M4 to M7 width tables, with the tables' spacing. That cuts their resistance
-# fivefold against the leaf nets. The quarter nets are wide too: narrow, they gave the tile clock
-# pins 67 to 96 ps of slew at TT in Engine R2, against 60.
+# The trunk and the H-tree down to the halves are routed five times as wide as a minimum wire,
+# the narrowest width above it in the M4 to M7 width tables, with the tables' spacing. That cuts
+# their resistance fivefold against the leaf nets. The quarter nets stay narrow: wide, they
+# overflowed the global router at the tile clock pins, where the tile leaves no track free.
 create_ndr -name clock_trunk -width {M4:M5 0.12 M6:M7 0.16} -spacing {M4:M5 0.072 M6:M7 0.064}
-foreach net [concat $::trunk_nets $::quarter_nets] {
+foreach net $::trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
