@@ -272,16 +272,21 @@ The trunk and the H-tree down to the halves are routed five times as wide as a m
 M4 to M7 (0.12 um on M4 and M5, 0.16 um on M6 and M7), with the width tables' spacing. The
 double width of the plan is not a legal width on these layers, whose width tables go from the
 minimum straight to five times it. The wide wire has a fifth of the resistance, so a buffer can
-drive about 200 um and the buffers' own delay sets the insertion. The quarter nets reach the
-tiles' M5 clock pins and stay narrow.
+drive about 200 um and the buffers' own delay sets the insertion. The quarter nets stay narrow,
+because a wide wire leaves no free track at the tile's M5 clock pin and the global router then
+overflows there.
 
 A region is a tile and the top's sinks nearest to it: the column by x and the strip by y. Each
-quarter node drives its two tiles' clock pins directly. The top's sinks of a region hang on a
+quarter node drives a BUFx16 at each of its two tiles' clock pins, so that the pin sees a short net
+(driven straight over the narrow quarter net, the pins had 67 to 96 ps of slew at TT in Engine R2,
+against 60). The top's sinks of a region hang on a
 register node behind a short delay chain, and the register node drives the region's clock
 gates, its SRAMs through one buffer, and a tap buffer for the ungated registers. A clock gate
 whose registers lie in several regions is copied into each of them with the same enables, so that
 every gated tree stays local. The tree builder then builds the tap nets, the trees behind the
-gates, and pclk.
+gates, and pclk. Where one of its leaves spreads its registers over more than 40 um (half
+perimeter), the leaf's buffer is copied, fed from the same net, for each further group of at most
+30 um, so that no register sits at the end of a long leaf wire.
 
 The tile's flops see the clock one tile insertion after its pin, the mean of the clock tree path
 arcs in the tile's slow timing view (finding 7 of the design review). After the tree is built,
@@ -289,7 +294,10 @@ arcs in the tile's slow timing view (finding 7 of the design review). After the 
 registers with the tile pin's arrival plus that insertion, and removes delay stages from the
 register side or adds them in front of the tile pin until the two agree within one stage. The
 SRAM clock pins then arrive ahead of the registers that drive them (finding 12), by the tap
-buffer and the leaf tree.
+buffer and the leaf tree. Last, the registers of the stream ports are compared with their mean
+arrival (sign-off allows 50 ps): one that is more than 30 ps early gets delay buffers at its clock
+pin. With its repairs on, the ECO stage repeats this on the extracted layout, where Engine R2's
+m_axis_tlast register was 79 ps early although the estimate had shown nothing.
 
 Status
 ------

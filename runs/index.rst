@@ -133,3 +133,12 @@ with 5% OCV and 30 ps of setup uncertainty. Each run has a record of its own in 
      - 0
      - router 0; sign-off DRC 44,977 and 4,781 rule-check misses
      - design area 200,001 um2 (68%) at global route; SIGNOFF FAIL
+   * - Engine R2b
+     - 63b2db5 (ECO stage), a5b6dbc (rest)
+     - Engine R2's route through the new ECO stage, final stage, GDS, layout checks
+     - -83.8 (extracted, unchanged)
+     - 120 endpoints
+     - -21.2 (extracted, unchanged)
+     - 0
+     - 0 (routing, drc, lvs, grid and ir pass)
+     - extraction moved to a session of its own; record in engine-r2b-extraction.rst
