@@ -142,3 +142,12 @@ with 5% OCV and 30 ps of setup uncertainty. Each run has a record of its own in 
      - 0
      - 0 (routing, drc, lvs, grid and ir pass)
      - extraction moved to a session of its own; record in engine-r2b-extraction.rst
+   * - Engine R3
+     - 05a50cf
+     - synthesis to GDS, sign-off and own checks
+     - +0.2 (global route, after setup repair), -93.7 (extracted)
+     - 88 endpoints
+     - +20.0 (global route), -17.0 (extracted, FF)
+     - 0
+     - router 0; sign-off DRC and rule check pass
+     - design area 200,109 um2 (68%) at global route; SIGNOFF OPEN, record in engine-r3.rst

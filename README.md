@@ -13,7 +13,7 @@ It is built on ASAP7 at 1.0 GHz in two levels, the hardened tile (`ste_tile`) an
 
 ![Routed tile (Tile R5), signal metals M2 to M6](doc/images/tile_routed.png)
 
-![Routed engine (Engine R2): the top's own metals M2 to M7 with the supply straps, tiles and SRAMs as outlines](doc/images/engine_routed.png)
+![Routed engine (Engine R3): the top's own metals M2 to M7 with the supply straps, tiles and SRAMs as outlines](doc/images/engine_routed.png)
 
 `make engine-images` draws the placed engine, `make tile-image-routed` the routed tile and
 `make tile-images` the placed tile (`doc/images/tile_placed.png`) and `make engine-image-routed`
@@ -24,17 +24,23 @@ The specification, the interface, the integration notes and the design review ar
 ## Status
 
 Both levels are laid out at full size and routed to GDS. The tile is signed off (SIGNOFF PASS,
-Tile R5, and again in the release run below). The engine is not: its sign-off run fails on slack,
-slew, clock slew, supply pins, one gate-level run, DRC, its routing rule check and four missing
-wires (Engine R2). Each figure
-below names the run that made it, and `runs/index.rst` gives that run's commit.
+Tile R5, and again in the runs of Engine R2 and Engine R3). The engine is not: Engine R3's
+sign-off ends in SIGNOFF OPEN, with every miss on the list of open items (slack and slew on the
+extracted layout, clock slew and port skew, a gate-level run, the RTL comparison and the record
+row). Each figure below names the run that made it, and `runs/index.rst` gives that run's commit.
 
-Engine R2 is the first `make signoff` from a fresh clone, with the tile's build reused through its
-content stamps. It stopped twice on the way, and each stop was mended by a commit before the run
-went on from the changed stage (the record is `runs/engine-r2-release.rst`). The figures of Engine
-R2 come from commits c1954a6 (synthesis to placement), 4967b7e (clock tree to detailed routing) and
-a5b6dbc (ECO stage, final stage, views and all checks). A later commit connects the trunk buffers'
-supplies in the clock tree stage, which has not been run yet.
+Engine R3 is the latest engine, built from synthesis with the scripts of commit 05a50cf against
+the unchanged tile (record `runs/engine-r3.rst`). Its synthesis keeps the RTL's registers, its
+clock tree has a buffer at each tile clock pin and splits long leaves, and its ECO stage extracts
+in a session of its own. Engine R2b (record `runs/engine-r2b-extraction.rst`) took Engine R2's
+route through that ECO stage and showed that the DRC, rule-check and LVS misses of Engine R2 came
+from extracting the wires in the fill stage's own session: with the extraction moved out, DRC,
+LVS, the routing rule check, grid and IR all pass on the same route.
+
+Engine R2 was the first `make signoff` from a fresh clone (record `runs/engine-r2-release.rst`),
+with two stops mended on the way. Engine R3 was run stage by stage in the project's checkout, and
+its sign-off steps are those of `make signoff` (the tile's sign-off, the engine's sign-off and the
+own checks); it was not a `make signoff` from a clean checkout.
 
 RTL freeze: the RTL is frozen as of commit fb8f46c (the files in `rtl/` have not changed since).
 Any later change needs a reason from a report, a review or a failing test. The outlines at the
@@ -64,45 +70,43 @@ freeze are:
 | Tile power, workload at TT | reported | 17.52 mW | Tile R5 sign-off |
 | Tile DRC, LVS | clean | clean | Tile R5 sign-off |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | Tile R5 |
-| Tile sign-off in the release run | SIGNOFF PASS | SIGNOFF PASS, 26 checks | Engine R2 (`make signoff`, tile stage) |
-| SLVT share | at most 32% | 1.67% of 753,176 cells flat (engine and 16 tiles) | Engine R2, `make checks-slvt` |
+| Tile sign-off in the later runs | SIGNOFF PASS | SIGNOFF PASS, 26 checks (Engine R2) and 27 checks (Engine R3) | Engine R2 and R3 (`make signoff-tile`) |
+| SLVT share | at most 32% | 1.61% of 754,069 cells flat (engine and 16 tiles) | Engine R3, `make checks-slvt` |
 | Engine outline | 2:1 | 768.96 x 384.48 um | Engine P1 |
-| Channels between tiles | at most 12 um | 9.94 to 10.37 um | Engine R2, `make checks-floorplan-engine` |
-| Engine setup at SS | no violation | -7.1 ps (8 endpoints) at global routing; -83.8 ps (120 endpoints) extracted, missed | Engine R2 sign-off |
-| Engine hold | no violation | +20 ps at global routing; -21.2 ps at FF (45 endpoints) extracted, missed | Engine R2 sign-off |
-| Engine slew, capacitance | Liberty limits | 99 pins over the slew limit at SS (worst 0.425 ns against 0.32), missed | Engine R2 sign-off |
-| Flat timing across the hierarchy | no violation | setup -85.6 ps at SS, hold -22.2 ps at FF in both modes, missed; shift setup passes | Engine R2, `make checks-flat-timing` |
-| Flat clock insertion, skew at SS | 600 ps, 100 ps across the hierarchy, 80 ps in a tile | 680.3 ps and 152.8 ps (both missed), 52.9 ps in a tile; at FF 538.7 ps, 120.8 ps, 44.2 ps | Engine R2, `make checks-clock` |
-| SRAM clock pins ahead of the registers | about 50 ps | 43 to 78 ps ahead of their regions' registers after the tree; 75.7 ps ahead of the mean flop, extracted | Engine R2 |
-| Engine clock slew at TT, port skew | 60 ps, 50 ps | 141.6 ps at 59 pins, 79 ps at one port register, missed | Engine R2 sign-off |
-| Engine IR drop at the bumps | 2.5% | 1.18% VDD, 1.21% VSS (Engine R1); not judged on Engine R2, whose trunk buffers have no supply | Engine R1 and R2 sign-off |
-| Engine detailed routing | no violation | 0 violations from the router; sign-off's rule check finds 4,769 corner-spacing and 12 end-of-line misses on M2 to M7, not explained | Engine R2 |
-| Engine DRC, LVS | clean | DRC: 41,826 V1 enclosure and 3,139 M2/M3 corner-spacing misses and a few more, not explained (Engine R1: one trunk spot); LVS misses 4 M2 wires in the GDS | Engine R2 sign-off |
-| Scan flush, final netlists | no bit lost | all 4 tile chains and 17 engine chains | Engine R2 (`make scan-tile`, `make scan-engine`) |
-| Four-state run, final netlists | no unknown control output | engine passes (363 samples); tile fails 1 of 155 samples | Engine R2 |
-| Engine sign-off | SIGNOFF PASS | SIGNOFF FAIL | Engine R2 (and Engine R1) |
+| Channels between tiles | at most 12 um | 9.94 to 10.37 um | Engine R3, `make checks-floorplan-engine` |
+| Engine setup at SS | no violation | +0.2 ps after the global route's setup repair, -67.7 ps after its hold buffers; -93.7 ps (88 endpoints) extracted, missed | Engine R3 sign-off |
+| Engine hold | no violation | +20 ps at global routing; -17.0 ps at FF (56 endpoints) and -2.2 ps at TT (1) extracted, missed | Engine R3 sign-off |
+| Engine slew, capacitance | Liberty limits | 71 pins over the slew limit at SS (worst 0.704 ns against 0.32), missed; capacitance passes | Engine R3 sign-off |
+| Flat timing across the hierarchy | no violation | setup -93.7 ps at SS, hold -17.0 ps at FF in both modes, missed; shift setup passes | Engine R3, `make checks-flat-timing` |
+| Flat clock insertion, skew at SS | 600 ps, 100 ps across the hierarchy, 80 ps in a tile | 678.9 ps and 156.9 ps (both missed), 52.9 ps in a tile; at FF 533.3 ps, 124.0 ps, 44.6 ps | Engine R3, `make checks-clock` |
+| SRAM clock pins ahead of the registers | about 50 ps | 42 to 76 ps ahead of their regions' registers after the tree; 70.6 ps ahead of the mean flop, extracted | Engine R3 |
+| Engine clock slew at TT, port skew | 60 ps, 50 ps | 122.3 ps at 49 pins (Engine R2: 141.6 ps at 59), 55.4 ps at 53 of 274 port registers (Engine R2: 79 ps at one), missed | Engine R3 sign-off |
+| Engine IR drop at the bumps | 2.5% | 1.19% VDD, 1.23% VSS | Engine R3 sign-off (Engine R2b the same) |
+| Engine detailed routing | no violation | 0 violations from the router after 9 passes, and sign-off's rule check passes (Engine R2's 4,769 corner-spacing misses came from extracting in the fill stage's session, Engine R2b) | Engine R3 sign-off |
+| Engine DRC, LVS | clean | both pass (Engine R2's misses came from extracting in the fill stage's session) | Engine R3 sign-off |
+| Scan flush, final netlists | no bit lost | all 4 tile chains and 17 engine chains | Engine R3 (`make scan-tile`, `make scan-engine`) |
+| Four-state run, final netlists | no unknown control output | engine passes (363 samples); tile fails 1 of 155 samples | Engine R3 |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass, open are gatesim, rtl, slack, clocks, electrical and record (Engine R1 and R2: SIGNOFF FAIL) | Engine R3 |
 
 Closed: the RTL of every unit (frozen), the reference model with its vectors, the sign-off bench,
 coverage and mutants, the tile's constraints in both modes, and the tile: placed, clock tree within
-its budget, routed to GDS and signed off, with its views for the engine. At the engine, the
-structure, crossings, placement, macros, power, equivalence with the synthesized netlist
-(the tiles' scan inputs held at 0, which a tile ignores in functional mode), bench, coverage and
-mutants pass, and Engine R1's IR drop at the bump points passed. `make views` writes both levels' hand-off views (Engine R2).
+its budget, routed to GDS and signed off, with its views for the engine. At the engine, Engine R3
+passes structure, crossings, placement, macros, power, equivalence with the synthesized netlist
+(the tiles' scan inputs held at 0, which a tile ignores in functional mode), bench, coverage,
+mutants, grid, IR at the bump points, LVS, DRC (on sign-off's 601 of 3,003 windows) and the routing
+rule check. `make views`
+wrote both levels' hand-off views on Engine R2 and has not been run on Engine R3.
 
-Open, all listed in `signoff/pending` with figure and cause: the engine's slack, slew, clock slew
-and port skew on the extracted layout; the flat clock, whose insertion (680 ps) and skew across the
-hierarchy (153 ps) miss at SS; the ECO stage, whose second route crashed the detailed router and
-whose repairs are therefore off; DRC and the rule check of the routed layout, which find tens of
-thousands of via-enclosure and corner-spacing misses that the router did not report; the trunk
-buffers' supply pins (and with them the drop analysis), which the committed clock tree
-stage now connects but which no run has rebuilt; one gate-level run from a random start; four M2
-wires missing from the GDS; 4,769 corner-spacing misses that the router did not report; the
-comparison with the RTL, which needs a synthesis that keeps flop names and does not merge the two
-core reset synchronizers; the tile's four-state run on its final netlist; and the engine's row in
-`runs/signoff.csv`. The release run was made in a clone outside the project's parent folder, so
-sign-off's lock check had no locked copy to compare with there and reported not applicable; the
-lock check passes in the project's own checkout. Sign-off accepts only one list of open items, so
-the bench's items stand in `signoff/pending` too and `tb/pending` is not kept.
+Open, all listed in `signoff/pending` with figure and cause: the engine's slack and slew on the
+extracted layout, because the ECO stage's repairs are off (on Engine R2 they reached +5.1 ps setup
+and +10.1 ps hold, but the reroute stopped on a pin without an access point after 71 minutes);
+the clock slew at 49 registers of the input stream and the skew of 53 stream port registers; the
+flat clock, whose insertion and skew across the hierarchy miss at SS; the gate-level runs of the
+synthesized netlist from two random starts (a false reset from random start states, explained in
+the open item, with a fix that touches the tile's RTL); the comparison with the RTL (217 registers
+and 4 SRAM enables not proved, down from 1,833 and 37); the tile's four-state run on its final
+netlist; and the engine's row in `runs/signoff.csv`. Sign-off accepts only one list of open items,
+so the bench's items stand in `signoff/pending` too and `tb/pending` is not kept.
 
 The plan asks for the H-tree on double-width M7. The kit's M4 to M7 width tables allow the minimum
 width or five times it and nothing between, so the trunk and H-tree use the fivefold widths
