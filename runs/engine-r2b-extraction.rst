@@ -8,8 +8,8 @@ same settings, had none of them. The one thing that Engine R2 did and Engine R1 
 ECO stage: it ran ``extract_parasitics`` in the fill stage's own session, and that session then
 wrote the database from which the final stage and the GDS were made.
 
-The OpenROAD bug report "extract_parasitics corrupts the routing it measures: odb::orderWires() re-encode is
-not geometry-preserving" describes this: the extractor re-encodes the wires of every net, and the
+The OpenROAD bug report "extract_parasitics corrupts the routing it measures: odb::orderWires()
+re-encode is not geometry-preserving" describes this: the extractor re-encodes the wires of every net, and the
 re-encoded wires are not the routed ones. The ECO stage (``engine_eco.tcl``) now writes the database
 to a scratch file and extracts it in a separate ``openroad`` session, as the tile's final stage
 already did; the fill stage's session only reads the SPEF. The same stage also connects the supply
