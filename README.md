@@ -94,14 +94,15 @@ its budget, routed to GDS and signed off, with its views for the engine. At the 
 passes structure, crossings, placement, macros, power, equivalence with the synthesized netlist
 (the tiles' scan inputs held at 0, which a tile ignores in functional mode), bench, coverage,
 mutants, grid, IR at the bump points, LVS, DRC (on sign-off's 601 of 3,003 windows) and the routing
-rule check. `make views`
-wrote both levels' hand-off views on Engine R2 and has not been run on Engine R3.
+rule check. `make views` wrote both levels' hand-off views on Engine R2 and has not been run on
+Engine R3.
 
 Open, all listed in `signoff/pending` with figure and cause: the engine's slack and slew on the
 extracted layout, because the ECO stage's repairs are off (on Engine R2 they reached +5.1 ps setup
 and +10.1 ps hold, but the reroute stopped on a pin without an access point after 71 minutes);
 the clock slew at 49 registers of the input stream and the skew of 53 stream port registers; the
-flat clock, whose insertion and skew across the hierarchy miss at SS; the gate-level runs of the
+own flat timing, which finds the same paths; the flat clock, whose insertion (679 ps) and skew
+across the hierarchy (157 ps) miss at SS; the gate-level runs of the
 synthesized netlist from two random starts (a false reset from random start states, explained in
 the open item, with a fix that touches the tile's RTL); the comparison with the RTL (217 registers
 and 4 SRAM enables not proved, down from 1,833 and 37); the tile's four-state run on its final
