@@ -140,11 +140,12 @@ eco_parasitics $::env(OBJECTS_DIR)/5_eco_before.spef
 # excluded cells, and without it repair_design drove long new wires with HB1xp67 hold cells: in
 # Engine R3e such a repeater had 579 ps of slew on the routed layout, and setup fell to -365 ps.
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design -slew_margin 10 -cap_margin 10
-# Margins for the second route: in Engine R3e hold read 17 ps worse after it than the repairs'
-# own figure.
-repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 15 -sequence "buffer"
+# Margins for the second route, which moves wires the repairs cannot see: in Engine R4 setup read
+# 47 ps and hold 17 ps worse after it than the repairs' own figures (margins 10 and 15 then), and
+# 22 of repair_design's repeaters ended over the slew limit.
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup -setup_margin 40
+repair_timing -hold -hold_margin 20 -sequence "buffer"
 
 # Only new and resized instances move in legalization.
 set changed_insts {}
