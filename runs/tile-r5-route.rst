@@ -97,6 +97,9 @@ took 22 minutes and wrote ``runs/signoff.csv``:
 
 The own checks on this tile: ``make tile-clock`` and ``make tile-check-routed`` pass (above), and
 ``make scan-tile`` shifts all four chains without loss. ``make fourstate-tile-netlist`` fails on
-one sample of 155: ``scan_out[3:1]`` is unknown in the first sample after the reset's release.
-Chains 1 to 3 end on lane valid registers, which reset to 0 but take an unknown next state from
-the lane's unreset data for one cycle after the release.
+one sample of 155: ``scan_out[3:1]`` is unknown at 67 ns, in the cycle that answers the bench's
+gather request. Chains 1 to 3 end on the gather output registers ``ga_data[2]``, ``ga_data[29]`` and
+``ga_data[23]``, which reset to 0 but load the unwritten, unknown gather buffer in that cycle. The
+bench excuses ``ga_data`` there, since ``ga_valid`` qualifies it, but nothing qualifies
+``scan_out``. (This record first blamed the lane valid registers; a later probe run on the same
+database showed the gather registers.)
