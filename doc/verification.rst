@@ -119,9 +119,15 @@ Known weaknesses
   unreset broadcast registers above it still send beats, which fired the shadow-load assertion in
   the gate-level runs. The tile's unit bench holds its reset for exactly six cycles, so a shorter
   reset there would leave the assertions unarmed without any message.
-- Each tile chain must end on a register with an active-low reset for ``scan_out`` to be known
-  after a reset in functional mode. The stitch picks such a register for every chain, and the
-  four-state run on the final netlist is what shows that it did.
+- Each tile chain must end on a register that stays known in every cycle after a reset, or
+  ``scan_out`` goes unknown in functional mode. An active-low reset is not enough: the gather
+  output registers reset to 0 but load the unwritten gather buffer when a request comes, which is
+  the one unknown sample of Tile R5 and R6. The stitch now follows unknown values from the payload
+  inputs and the unreset registers through the logic and ends each chain on a register they never
+  reach. On the tile exactly four registers qualify (the reset, broadcast-valid and gather-request
+  port registers and ``ga_valid``), one for each chain, and the stitch stops with an error if
+  fewer remain. The four-state run on the final netlist is what shows the result; on the placed
+  tile with this stitch it passes (155 samples), and no routed tile has been built with it yet.
 - BUSY stays high for about three ``pclk`` cycles after DONE can be read. The interface allows it,
   but software that writes START at once then gets ERR_START.
 

@@ -21,11 +21,75 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   lappend strips [lrange $flops [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
 }
 
-# Each chain ends on a register with an active-low synchronous reset that does not wait for an
-# enable (Yosys names them $_SDFF_PN and $_SDFFE_PN), so that scan_out is known after a reset in
-# functional mode. An active-high one can be a data condition, as on the square root's radicand,
-# which stayed unknown (Tile R4). The outer strips have no such register, so each chain takes the
-# one nearest its south-east corner from any strip, before any chain is stitched.
+# registers known after a reset
+# In functional mode the last register of a chain drives scan_out, which must be known in every
+# cycle after a reset. An active-low reset (Yosys names them $_SDFF_PN and $_SDFFE_PN) is not
+# enough on its own, because the gather output registers reset to 0 but load the unwritten x
+# buffer (Tile R5). So we spread unknown values from the payload inputs and from the registers
+# without a reset through the logic, and a chain ends only on a register that they never reach
+# at D or CLK. A register without a reset is known too if its D comes from a control input
+# through buffers only, as the reset port register does.
+set control_inputs {clk rst_n bc_valid wt_load ga_req scan_en test_mode}
+
+set unknown_nets {}
+foreach bterm [$block getBTerms] {
+  set port [regsub {\[.*} [$bterm getName] {}]
+  if {[$bterm getIoType] eq "INPUT" && [lsearch -exact $control_inputs $port] < 0 && [$bterm getNet] ne "NULL"} {
+    lappend unknown_nets [$bterm getNet]
+  }
+}
+
+foreach item $flops {
+  set inst [lindex $item 0]
+  if {[regexp {\$_SDFFE?_PN} [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm D] getNet]
+  set driver [$net getFirstOutput]
+  while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+    set driver [$net getFirstOutput]
+  }
+  set port ""
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set port [regsub {\[.*} [$bterm getName] {}]
+    }
+  }
+  if {[lsearch -exact $control_inputs $port] < 0} {
+    set unknown([$inst getName]) 1
+    lappend unknown_nets [[$inst findITerm QN] getNet]
+  }
+}
+
+while {[llength $unknown_nets]} {
+  set net [lindex $unknown_nets end]
+  set unknown_nets [lreplace $unknown_nets end end]
+  if {$net eq "NULL" || [info exists reached([$net getId])]} {
+    continue
+  }
+  set reached([$net getId]) 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal]} {
+          lappend unknown_nets [$pin getNet]
+        }
+      }
+    } elseif {[lsearch -exact {D CLK} [[$iterm getMTerm] getName]] >= 0 && ![info exists unknown([$inst getName])]} {
+      set unknown([$inst getName]) 1
+      lappend unknown_nets [[$inst findITerm QN] getNet]
+    }
+  }
+}
+
+# chain tails
+# The known registers sit at the control pins in the middle of the south edge, so each chain
+# takes the one nearest its south-east corner from any strip, before any chain is stitched.
 set tails {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set strip [lindex $strips $chain]
@@ -35,7 +99,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   for {set source 0} {$source < $chains} {incr source} {
     set index 0
     foreach item [lindex $strips $source] {
-      if {[regexp {\$_SDFFE?_PN} [[lindex $item 0] getName]]} {
+      if {![info exists unknown([[lindex $item 0] getName])]} {
         set distance [expr {abs([lindex $item 1] - $end_x) + abs([lindex $item 2] - $end_y)}]
         if {$best eq "" || $distance < [lindex $best 0]} {
           set best [list $distance $source $index]
@@ -45,7 +109,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
   }
   if {$best eq ""} {
-    error "scan_stitch: no register with a reset left for chain $chain to end on"
+    error "scan_stitch: no register known after a reset left for chain $chain to end on"
   }
   lassign $best distance source index
   lappend tails [lindex $strips $source $index]
@@ -102,5 +166,5 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 
-  puts "scan_stitch: chain $chain has [llength $strip] flops"
+  puts "scan_stitch: chain $chain has [llength $strip] flops and ends on [$last getName]"
 }
