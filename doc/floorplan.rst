@@ -268,19 +268,26 @@ drives two halves, each half two quarters, and each quarter the two tile columns
 of it. Every quarter node is therefore four buffers and the same wire length from the centre.
 All of these are BUFx24 in SLVT.
 
-The trunk and the H-tree down to the halves are routed five times as wide as a minimum wire on
-M4 to M7 (0.12 um on M4 and M5, 0.16 um on M6 and M7), with the width tables' spacing. The
-double width of the plan is not a legal width on these layers, whose width tables go from the
-minimum straight to five times it. The wide wire has a fifth of the resistance, so a buffer can
-drive about 200 um and the buffers' own delay sets the insertion. The quarter nets stay narrow,
-because a wide wire leaves no free track at the tile's M5 clock pin and the global router then
-overflows there.
+The trunk and the H-tree down to the halves keep two to three times the minimum spacing (0.072 um
+on M4 and M5, 0.064 um on M6 and M7) at minimum width. The double width of the plan is not a legal
+width on these layers, whose width tables go from the minimum straight to five times it, and up
+to Engine R5 these nets were routed at the fivefold width. That did not pay. The kit's extraction
+rules know one width a layer, so the wide wire was extracted with the resistance of a narrow one,
+and the wide nets stayed on M4 and M5, where the detailed router took them down to M2 under the
+M5 straps' via stacks. In Engine R4 the tile pins' clock came at 461 to 503 ps at SS on the
+extraction, against 340 to 356 ps on the global router's estimate. At minimum width the
+resistance-aware global route puts every trunk and H-tree net on M6 and M7. On Engine R5's
+placement that brought the tile pins 72 to 74 ps earlier on the global route's estimate and the
+latest flop from 698 ps to 625 ps, with no overflow and no added wire. No layout has been routed
+in detail with it yet. The quarter nets stay narrow, because a wide wire leaves no free track at
+the tile's M5 clock pin and the global router then overflows there.
 
-The width rule does not pick a layer, and the router may use any of M4 to M7 for a clock net that
-drives no register. In Engine R3 it used M4 to M6 and no M7, and it took the south root's east
-branch partly over minimum-width M2, so the east half of the tree came up to 36 ps after the west
-half at the half nodes. Restricting those clock nets to M5 to M7 or to M6 and M7 made the global
-router fail (Engine E1), so the layers are left to the router and the plan's M7 is not met.
+The router may use any of M4 to M7 for a clock net that drives no register. In Engine R3, with
+the wide rule, it used M4 to M6 and no M7, and it took the south root's east branch partly over
+minimum-width M2, so the east half of the tree came up to 36 ps after the west half at the half
+nodes. Restricting those clock nets to M5 to M7 or to M6 and M7 made the global router fail
+(Engine E1), and OpenROAD has no layer range for single nets, so the layers are left to the
+router.
 
 A region is a tile and the top's sinks nearest to it: the column by x and the strip by y. Each
 quarter node drives a BUFx16 at each of its two tiles' clock pins, so that the pin sees a short net

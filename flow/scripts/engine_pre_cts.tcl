@@ -115,9 +115,9 @@ foreach iterm [$clock_net getITerms] {
 
 # trunk
 # From the lower-left corner up the west margin to the middle of the band, then east along it
-# to the centre. The trunk and H-tree nets are routed wide (see below), so a buffer drives about
-# 200 um of wire and the buffers' own delay sets the insertion. The buffer on the band's axis
-# stands in the logic channel between the first pair of SRAMs.
+# to the centre. The trunk and H-tree nets go to M6 and M7 (see below), so a buffer drives about
+# 200 um of wire. The buffer on the band's axis stands in the logic channel between the first
+# pair of SRAMs.
 set boxes {}
 foreach iterm $sram_pins {
   set box [[$iterm getInst] getBBox]
@@ -290,11 +290,13 @@ foreach iterm $sram_pins {
   $iterm connect $sram_net
 }
 
-# The trunk and the H-tree down to the halves are routed five times as wide as a minimum wire,
-# the narrowest width above it in the M4 to M7 width tables, with the tables' spacing. That cuts
-# their resistance fivefold against the leaf nets. The quarter nets stay narrow: wide, they
-# overflowed the global router at the tile clock pins, where the tile leaves no track free.
-create_ndr -name clock_trunk -width {M4:M5 0.12 M6:M7 0.16} -spacing {M4:M5 0.072 M6:M7 0.064}
+# The trunk and the H-tree down to the halves keep two to three times the minimum spacing, which
+# lowers their coupling, at minimum width. Extraction (one width a layer in the kit's rules) gives
+# a wide wire the resistance of a narrow one, and the resistance-aware global route kept the wide
+# nets on M4 and M5, where Engine R4's detailed route took them down to M2 under the M5 straps'
+# via stacks (about 36 ohm/um). At minimum width the same global route puts all of them on M6
+# and M7 (12 ohm/um).
+create_ndr -name clock_trunk -spacing {M4:M5 0.072 M6:M7 0.064}
 foreach net $::trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
@@ -303,7 +305,7 @@ foreach net $::trunk_nets {
 # supply pins on no net in Engine R2.
 global_connect
 
-# No repair may buffer these nets or resize their buffers. The estimates see them as narrow wire,
+# No repair may buffer these nets or resize their buffers. The estimates see them as M5 wire,
 # and in Engine R1 the tree builder's net repair put five small repeaters on the trunk and the
 # H-tree, about 100 ps of insertion. engine_post_cts.tcl checks that each net is as built.
 foreach net $::trunk_nets {
