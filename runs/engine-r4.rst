@@ -206,5 +206,6 @@ R4's needed 392:
 
 Engine R5's detailed route was started beside Engine R4's sign-off and own checks and was killed
 by the kernel's out-of-memory handler 22 minutes in, together with a process of Engine R4's
-first sign-off run; it was not started again, since it would not have ended within the session. Its global
-route database is the starting point of the next run.
+first sign-off run; it was not started again, since it would not have ended within the session.
+Its global route database was the starting point of the next session's run, recorded in
+``engine-r5.rst``.

@@ -198,12 +198,12 @@ with 5% OCV and 30 ps of setup uncertainty. Each run has a record of its own in 
      - router 0; no sign-off run
      - new global route lost what the repairs gained; record in engine-r3e.rst
    * - Engine R5
-     - c77dec9
-     - global route from Engine R4's clock tree, resistance-aware
-     - +3.7 (global route, after repair)
+     - c77dec9 (global route), ECO stage 7b91c66
+     - Engine R4's clock tree through a resistance-aware global route, detailed route, ECO stage, GDS, sign-off
+     - -43.3 (extracted, 3 endpoints)
+     - -54.7
+     - passes at every corner (ECO stage +3.7)
      - 0
-     - +20.0 (93 hold buffers; Engine R4 392)
-     - 0
-     - not detailed-routed (its route was killed for memory 22 minutes in)
-     - global route alone on Engine R4's clock tree: -28.4 ps against -309.6 ps stock; record in
-       engine-r4.rst
+     - router 0 (first route 8 passes, second 9); sign-off DRC, LVS and rule check pass
+     - global route +3.7 ps after repair (Engine R4 -119.7); ECO stage -42.2 ps and -8.3 ps before
+       its repairs; record in engine-r5.rst

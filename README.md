@@ -13,7 +13,7 @@ It is built on ASAP7 at 1.0 GHz in two levels, the hardened tile (`ste_tile`) an
 
 ![Routed tile (Tile R5), signal metals M2 to M6](doc/images/tile_routed.png)
 
-![Routed engine (Engine R4): the top's own metals M2 to M7 with the supply straps, tiles and SRAMs as outlines](doc/images/engine_routed.png)
+![Routed engine (Engine R5): the top's own metals M2 to M7 with the supply straps, tiles and SRAMs as outlines](doc/images/engine_routed.png)
 
 `make engine-images` draws the placed engine, `make tile-image-routed` the routed tile and
 `make tile-images` the placed tile (`doc/images/tile_placed.png`) and `make engine-image-routed`
@@ -25,40 +25,37 @@ The specification, the interface, the integration notes and the design review ar
 
 Both levels are laid out at full size and routed to GDS. The tile is signed off (SIGNOFF PASS,
 Tile R5, again in the runs of Engine R2 and Engine R3, and as Tile R6 on the current RTL). The
-engine is not: its best run, Engine R4, ends sign-off in SIGNOFF OPEN (26 checks pass), with every miss on the
-list of open items (setup at SS -36.6 ps on 57 endpoints, 22 pins over the slew limit, clock slew
-at TT on 17 registers, and the record row). Each figure below names the run that made it, and
+engine is not. Its best run, Engine R5, misses setup at SS by 43.3 ps on 3 endpoints (TNS
+-54.7 ps) and has 10 pins over the slew limit at SS. Hold, the clock slew and the port skew pass.
+Its sign-off run ended in SIGNOFF FAIL@@VERDICT@@. Each figure below names the run that made it, and
 `runs/index.rst` gives that run's commit.
 
-Engine R4 (record `runs/engine-r4.rst`) is the layout of the current RTL (see RTL freeze below),
-built from synthesis against Tile R6 with the scripts of commit d633932 and taken through the ECO
-stage of commit 18c6255, the first with its repairs on by default. The stage extracts the routed
-block in a session of its own, repairs slew, setup and hold on those parasitics (placement
-estimates for the nets it changes), legalizes only the changed cells, removes every wire, routes
-the block globally and gives each unchanged net back the guides of the first route, so that only
-the changed nets take new paths, and routes it in detail again. On Engine R4 it took setup at SS
-from -52.1 ps to -36.6 ps and hold from -29.9 ps to -1.8 ps in its own report (flow-mode
-constraints), in 1 h 29 min; sign-off's hold passes at every corner in both modes (flat hold at FF
-+2.9 ps). The RTL comparison and the gate-level runs, which failed on Engine R3, pass
-on Engine R4.
+Engine R5 (record `runs/engine-r5.rst`) is the layout of the current RTL (see RTL freeze below).
+It starts from Engine R4's clock tree database. Its global route assigns layers with the wires'
+resistance in view (`flow/scripts/engine_pre_grt.tcl`, commit c77dec9), which took the long
+nets that Engine R4 had routed partly on M2 up to the upper metals: +3.7 ps after the stage's
+repair, where Engine R4 read -119.7 ps. After the detailed route (0 violations, eight passes)
+the ECO stage of commit 7b91c66 extracted the block in a session of its own and read setup
+-42.2 ps on 12 endpoints and hold -8.3 ps on 7 (Engine R4: -52.1 ps on 84, -29.9 ps on 53).
+It repaired slew, setup and hold on those parasitics, with placement estimates for the nets it
+changed and with wider margins than in Engine R4 (setup 40 ps, hold 20 ps, slew 20%), reaching
++41.7 ps and +20.0 ps. It then legalized only the changed cells, removed every wire, routed the
+block globally with the first route's guides given back to the 60,048 unchanged nets, and routed
+it in detail again. The second route again cost setup: 3 endpoints end below zero, the worst
+(`u_act_root.read_bank` to `u_act_root.bc_data[26]`, whose capture clock comes 101 ps before the
+launch clock) at -43.3 ps. Hold stayed at +3.7 ps.
 
-What is left of setup sits on long nets: the input stream's write data to SRAM b2 and SRAM read
-data into the weight root. Engine R4's global route had put such nets partly on M2 and M4 (one ran
-73 um on M2), and a trial of resistance-aware layer assignment on Engine R4's clock tree database
-read -28.4 ps at the global route against -309.6 ps stock. Engine R5 takes that option into the
-flow's global route stage (`flow/scripts/engine_pre_grt.tcl`): from Engine R4's clock tree it read
-+3.7 ps after the stage's repair (Engine R4: -119.7 ps) with 93 hold buffers (Engine R4: 392). Its
-detailed route has not run; the ECO stage's own global route uses the option too.
-
-Earlier engine runs: Engine R3 (record `runs/engine-r3.rst`, RTL of fb8f46c) was the reference
-before Engine R4 (setup -93.7 ps, hold -17.0 ps on its extracted layout, SIGNOFF OPEN with 24
-checks passing). Engine R3e and R3f (record `runs/engine-r3e.rst`) took its route through earlier
+Earlier engine runs: Engine R4 (record `runs/engine-r4.rst`) was the reference before Engine R5
+(setup -36.6 ps on 57 endpoints, 22 pins over the slew limit and clock slew at TT of 129.7 ps on
+17 registers, SIGNOFF OPEN with 26 checks passing); its global route had put long nets on M2.
+Engine R3 (record `runs/engine-r3.rst`, RTL of fb8f46c) was the reference before Engine R4
+(setup -93.7 ps, hold -17.0 ps on its extracted layout, SIGNOFF OPEN with 24 checks passing). Engine R3e and R3f (record `runs/engine-r3e.rst`) took its route through earlier
 versions of the ECO stage: R3e sized repeaters without parasitics and from excluded cells (setup
 -365.4 ps after its second route), R3f gave every net a fresh global route (-235.4 ps); both
 causes are mended in the stage of Engine R4. Engine R2 was the first `make signoff` from a fresh
-clone (record `runs/engine-r2-release.rst`). Engine R4 was run stage by stage in the project's
-checkout; its sign-off steps are those of `make signoff` (the engine's sign-off and the own
-checks; the tile's sign-off ran as Tile R6), not a `make signoff` from a clean checkout.
+clone (record `runs/engine-r2-release.rst`). Engine R4 and R5 were run stage by stage in the
+project's checkout; their sign-off steps are those of `make signoff` (the engine's sign-off and
+the own checks; the tile's sign-off ran as Tile R6), not a `make signoff` from a clean checkout.
 
 RTL freeze: the RTL was frozen at commit fb8f46c, and any later change needs a reason from a report,
 a review or a failing test. Two changes have come since, both for sign-off checks that failed on
@@ -70,7 +67,7 @@ assertions arm only after six reset cycles in a row, because from random start s
 reset registers above a tile can give it a shorter false reset (with it, the synthesized netlists
 of Engine R3 and of the new RTL pass sign-off's gate-level runs from every start). The tile's
 change is simulation code only: Tile R6, built from it, has the same final netlist and DEF as
-Tile R5. The engine's change is in Engine R4, whose sign-off passes both checks. The outlines are
+Tile R5. The engine's change is in Engine R4 and R5, whose sign-off runs pass both checks. The outlines are
 unchanged:
 
 | Level | Die (um) | Core (um) |
@@ -83,7 +80,7 @@ unchanged:
 | Layer-tile cycles at N = 6 | at most 240,000 / N = 40,000 | 36,791 (FIGURE cycles) | Tile R5 sign-off (bench) |
 | Bench | every run passes | all 9 runs pass (12 of 12 items) | Tile R5 sign-off (bench) |
 | Coverage | 90% of lines and branches | tile 98.8% and 97.5%, engine 98.8% and 98.0%; passes again on the RTL of d633932 | sign-off coverage check (`make coverage`) on the RTL of fb8f46c and d633932 |
-| Mutants | 85% of 30, 70% of 20 in control | tile 29 of 30 (1 proved equivalent), 19 of 20; engine 28 of 30 (2 proved equivalent), 20 of 20; the same survivors on the RTL of d633932 | Tile R5 and Engine R3 sign-off; Engine R4 sign-off passes again with the same two engine survivors |
+| Mutants | 85% of 30, 70% of 20 in control | tile 29 of 30 (1 proved equivalent), 19 of 20; engine 28 of 30 (2 proved equivalent), 20 of 20; the same survivors on the RTL of d633932 | Tile R5 and Engine R3 sign-off; Engine R4 and R5 sign-off pass again with the same two engine survivors |
 | CIN_PER_TILE | 6 to 8, nearest 26,000 cells a tile | 6 | Tile S1 |
 | Tile cells after synthesis | about 26,000 planned | 41,122 (+58%), neither padded nor cut | Tile S1 |
 | Top's own cells after synthesis | about 14,000 planned | 39,631 (36,805 logic) at Engine P1; 40,354 (37,434 logic) on the RTL of d633932 | Engine P1, Engine R4 |
@@ -98,54 +95,54 @@ unchanged:
 | Tile DRC, LVS | clean | clean | Tile R5 sign-off |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | Tile R5 |
 | Tile sign-off in the later runs | SIGNOFF PASS | SIGNOFF PASS, 26 checks (Engine R2) and 27 checks (Engine R3); Tile R6 on the RTL of d633932: SIGNOFF PASS, 27 checks | Engine R2 and R3 (`make signoff-tile`), Tile R6 |
-| SLVT share | at most 32% | 1.65% of 754,033 cells flat (engine and 16 tiles); Engine R3 1.61% | Engine R4, `make checks-slvt` |
+| SLVT share | at most 32% | 1.61% of 753,764 cells flat (engine and 16 tiles); Engine R4 1.65% | Engine R5, `make checks-slvt` |
 | Engine outline | 2:1 | 768.96 x 384.48 um | Engine P1 |
-| Channels between tiles | at most 12 um | 9.94 to 10.37 um | Engine R4, `make checks-floorplan-engine` |
-| Engine setup at SS | no violation | -36.6 ps (57 endpoints) extracted, missed; -52.1 ps before the ECO stage's repairs, -119.7 ps after the global route's repair. Engine R3: -93.7 ps (88). Engine R5: +3.7 ps after its global route's repair, not routed | Engine R4 sign-off and ECO stage, Engine R5 global route |
-| Engine hold | no violation | passes at every corner in both modes; -29.9 ps before the ECO stage's repairs. Engine R3: -17.0 ps at FF (56 endpoints), missed | Engine R4 sign-off |
-| Engine slew, capacitance | Liberty limits | 22 pins over the slew limit at SS (worst 0.423 ns against 0.32), 2 at TT and FF, missed; capacitance passes. Engine R3: 71 pins at SS | Engine R4 sign-off |
-| Flat timing across the hierarchy | no violation | setup -36.6 ps at SS in functional mode, missed; hold at FF +2.9 ps in both modes and shift setup pass. Engine R3: -93.7 ps and -17.0 ps | Engine R4, `make checks-flat-timing` |
-| Flat clock insertion, skew at SS | 600 ps, 100 ps across the hierarchy, 80 ps in a tile | 677.0 ps and 154.5 ps (both missed), 52.9 ps in a tile; at FF 534.0 ps, 121.0 ps (missed), 44.6 ps. Engine R3: 678.9 ps and 156.9 ps at SS | Engine R4, `make checks-clock` |
-| SRAM clock pins ahead of the registers | about 50 ps | 87.2 ps ahead of the mean flop at SS, extracted (Engine R4; Engine R3 70.6 ps); 42 to 76 ps ahead of their regions' registers after the tree (Engine R3) | Engine R4 `make checks-clock`, Engine R3 |
-| Engine clock slew at TT, port skew | 60 ps, 50 ps | 129.7 ps at 17 pins of one leaf, missed; port skew passes. Engine R3: 122.3 ps at 49 pins, 55.4 ps at 53 of 274 port registers | Engine R4 sign-off |
-| Engine IR drop at the bumps | 2.5% | 1.21% VDD, 1.15% VSS | Engine R4 sign-off |
-| Engine detailed routing | no violation | 0 violations after 8 passes, and again after the ECO stage's second route (7 passes); sign-off's routing rule check passes | Engine R4 |
+| Channels between tiles | at most 12 um | 9.94 to 10.37 um | Engine R5, `make checks-floorplan-engine` |
+| Engine setup at SS | no violation | -43.3 ps (3 endpoints, TNS -54.7 ps) extracted, missed; -42.2 ps (12) before the ECO stage's repairs, +3.7 ps after the global route's repair. Engine R4: -36.6 ps (57), TNS -581.0 ps | Engine R5 sign-off and ECO stage |
+| Engine hold | no violation | passes at every corner in both modes; -8.3 ps before the ECO stage's repairs (Engine R4 -29.9 ps) | Engine R5 sign-off |
+| Engine slew, capacitance | Liberty limits | 10 pins over the slew limit at SS (worst 0.457 ns against 0.32, two placement buffers 103 um from their driver), 2 at TT and FF, missed; capacitance passes. Engine R4: 22 pins at SS | Engine R5 sign-off |
+| Flat timing across the hierarchy | no violation | setup -43.3 ps at SS in functional mode (3 endpoints), missed; hold at FF +5.8 ps in both modes and shift setup +294.2 ps pass. Engine R4: -36.6 ps and +2.9 ps | Engine R5, `make checks-flat-timing` |
+| Flat clock insertion, skew at SS | 600 ps, 100 ps across the hierarchy, 80 ps in a tile | 640.4 ps and 145.5 ps (both missed), 52.9 ps in a tile; at FF 497.8 ps, 112.8 ps (missed), 44.6 ps. Engine R4: 677.0 ps and 154.5 ps at SS | Engine R5, `make checks-clock` |
+| SRAM clock pins ahead of the registers | about 50 ps | 86.2 ps ahead of the mean flop at SS, extracted (Engine R5; Engine R4 87.2 ps); 42 to 76 ps ahead of their regions' registers after the tree (Engine R3) | Engine R5 `make checks-clock`, Engine R3 |
+| Engine clock slew at TT, port skew | 60 ps, 50 ps | both pass. Engine R4: 129.7 ps at 17 pins of three leaves | Engine R5 sign-off |
+| Engine IR drop at the bumps | 2.5% | 1.17% VDD, 1.08% VSS | Engine R5 sign-off |
+| Engine detailed routing | no violation | 0 violations after 8 passes, and again after the ECO stage's second route (9 passes); sign-off's routing rule check passes | Engine R5 |
 | Engine DRC, LVS | clean | both pass (DRC on 601 of 3,003 windows, 52 minutes on ten jobs) | Engine R4 sign-off |
-| Scan flush, final netlists | no bit lost | all 4 tile chains and 17 engine chains | Engine R4 (`make scan-tile`, `make scan-engine`) |
-| Four-state run, final netlists | no unknown control output | engine passes (363 samples); tile fails 1 of 155 samples | Engine R4 |
+| Scan flush, final netlists | no bit lost | all 4 tile chains and 17 engine chains | Engine R5 (`make scan-tile`, `make scan-engine`) |
+| Four-state run, final netlists | no unknown control output | engine passes (363 samples); tile fails 1 of 155 samples (the scan stitch of commit 1c74604 mends it on the placed tile, not yet routed) | Engine R5 |
 | Engine sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, open are slack, clocks, electrical and record (Engine R3: SIGNOFF OPEN, 24 pass; Engine R1 and R2: SIGNOFF FAIL) | Engine R4 |
 
 Closed: the RTL of every unit, the reference model with its vectors, the sign-off bench, coverage
 and mutants (again on the RTL of d633932), the tile's constraints in both modes, and the tile:
 placed, clock tree within its budget, routed to GDS and signed off, with its views for the engine.
-At the engine, Engine R4 passes lock, size, design, structure, crossings, placement, equivalence
+At the engine, Engine R5 passes lock, size, design, structure, crossings, placement, equivalence
 with the synthesized netlist (the tiles' scan inputs held at 0, which a tile ignores in functional
 mode), bench, coverage, parasitics, corners, the RTL comparison, the gate-level runs, grid, power,
 macros, exceptions, constrained, sdc, LVS, mutants, IR at the bump points, the routing rule check,
-DRC (on sign-off's 601 of 3,003 windows), levels and goals (26 checks). Its hold passes at every corner in both modes, and
-so do the RTL comparison and the gate-level runs from every start, the
-two checks that the RTL changes after freeze were made for. The ECO stage now repairs the routed
-layout by script and routes it again without losing the unchanged nets' routes. `make views` wrote
-both levels' hand-off views from Engine R4 and Tile R6.
+DRC (on sign-off's 601 of 3,003 windows) and goals (25 checks). Its hold, clock slew and port
+skew pass at every corner in both modes. The ECO stage repairs the routed layout by script and
+routes it again without losing the unchanged nets' routes. `make views` wrote both levels'
+hand-off views from Engine R5 and Tile R6.
 
-Open, all listed in `signoff/pending` with figure and cause: the engine's setup at SS (-36.6 ps on
-57 endpoints, long nets of Engine R4's global route) and 22 pins over the slew limit; the clock
-slew at TT on 17 registers of three leaves (up to 129.7 ps), which the ECO stage's far-leaf repair
-skipped because each leaf also drives a dummy load of the tree builder (mended in commit 7e1a158,
-not yet in a layout); the own flat timing, which finds the same setup paths; the flat
-clock, whose insertion (677 ps) and skew across the hierarchy (155 ps) miss at SS; the tile's
-four-state run on its final netlist; and the engine's row in `runs/signoff.csv`. Engine R5 (the
-resistance-aware global route) is the next layout, from its detailed route on. Sign-off accepts
-only one list of open items, so the bench's items stand in `signoff/pending` too and `tb/pending`
-is not kept.
+Open, all listed in `signoff/pending` with figure and cause: the engine's setup at SS (-43.3 ps on
+3 endpoints, which the ECO stage's second route took below zero) and 10 pins over the slew limit;
+the own flat timing, which finds the same setup paths; the flat clock, whose insertion (640 ps)
+and skew across the hierarchy (146 ps) miss at SS; the tile's four-state run on its final netlist
+(mended in the scan stitch, not yet in a routed tile); and the engine's row in `runs/signoff.csv`.
+The next layout (the tile with the new stitch, the engine with the minimum-width clock trunk
+below) has not been built. Sign-off accepts only one list of open items, so the bench's items
+stand in `signoff/pending` too and `tb/pending` is not kept.
 
 The plan asks for the H-tree on double-width M7. The kit's M4 to M7 width tables allow the minimum
-width or five times it and nothing between, so the trunk and H-tree use the fivefold widths
-(0.12 um on M4 and M5, 0.16 um on M6 and M7). The width rule does not choose a layer, though, and
-in Engine R3 the router put the trunk and H-tree on M4 to M6 with no M7 at all, and one branch
-partly on minimum-width M2, which made the east tiles' clock up to 58 ps late. Holding every clock
-net that drives no register to M5 to M7, or to M6 and M7, failed global routing (Engine E1, record
-`runs/engine-e1-clock-layers.rst`), so the plan's M7 is not met.
+width or five times it and nothing between. Up to Engine R5 the trunk and H-tree used the fivefold
+widths, which the router kept on M4 to M6 (in Engine R3 one branch ran partly on minimum-width M2,
+and the east tiles' clock came up to 58 ps late), and which extraction credits with no lower
+resistance. Holding every clock net that drives no register to M5 to M7, or to M6 and M7, failed
+global routing (Engine E1, record `runs/engine-e1-clock-layers.rst`). Commit bdc180c routes them at
+minimum width with wider spacing, and the resistance-aware global route then puts all of them on M6
+and M7. On Engine R5's placement, through the clock tree and global route stages only, the latest
+flop came at 625 ps instead of 698 ps on the global route's estimate. No layout has been routed in
+detail with it, so the plan's width is not met and its M7 is not yet shown on a routed layout.
 
 ## Tools
 
