@@ -27,7 +27,8 @@ Both levels are laid out at full size and routed to GDS. The tile is signed off 
 Tile R5, again in the runs of Engine R2 and Engine R3, and as Tile R6 on the current RTL). The
 engine is not. Its best run, Engine R5, misses setup at SS by 43.3 ps on 3 endpoints (TNS
 -54.7 ps) and has 10 pins over the slew limit at SS. Hold, the clock slew and the port skew pass.
-Its sign-off run ended in SIGNOFF FAIL@@VERDICT@@. Each figure below names the run that made it, and
+Its sign-off run ended in SIGNOFF FAIL, with 25 checks passing, slack, electrical and record open,
+and two checks failed for bookkeeping (see the table below). Each figure below names the run that made it, and
 `runs/index.rst` gives that run's commit.
 
 Engine R5 (record `runs/engine-r5.rst`) is the layout of the current RTL (see RTL freeze below).
@@ -107,10 +108,10 @@ unchanged:
 | Engine clock slew at TT, port skew | 60 ps, 50 ps | both pass. Engine R4: 129.7 ps at 17 pins of three leaves | Engine R5 sign-off |
 | Engine IR drop at the bumps | 2.5% | 1.17% VDD, 1.08% VSS | Engine R5 sign-off |
 | Engine detailed routing | no violation | 0 violations after 8 passes, and again after the ECO stage's second route (9 passes); sign-off's routing rule check passes | Engine R5 |
-| Engine DRC, LVS | clean | both pass (DRC on 601 of 3,003 windows, 52 minutes on ten jobs) | Engine R4 sign-off |
+| Engine DRC, LVS | clean | both pass (DRC on 601 of 3,003 windows, 56 minutes on ten jobs) | Engine R5 sign-off |
 | Scan flush, final netlists | no bit lost | all 4 tile chains and 17 engine chains | Engine R5 (`make scan-tile`, `make scan-engine`) |
 | Four-state run, final netlists | no unknown control output | engine passes (363 samples); tile fails 1 of 155 samples (the scan stitch of commit 1c74604 mends it on the placed tile, not yet routed) | Engine R5 |
-| Engine sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, open are slack, clocks, electrical and record (Engine R3: SIGNOFF OPEN, 24 pass; Engine R1 and R2: SIGNOFF FAIL) | Engine R4 |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass, open are slack, electrical and record; clocks failed only on the stale open item for the clock slew (every clock item passed, and the item was removed), levels because no tile run lay in that build's folder (Engine R4: SIGNOFF OPEN, 26 pass; Engine R3: SIGNOFF OPEN, 24 pass) | Engine R5 |
 
 Closed: the RTL of every unit, the reference model with its vectors, the sign-off bench, coverage
 and mutants (again on the RTL of d633932), the tile's constraints in both modes, and the tile:
