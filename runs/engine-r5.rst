@@ -109,10 +109,10 @@ this build's folder. Both were run again afterwards (below). Against Engine R4:
      - passes
    * - IR drop at the bump points
      - 1.21% VDD, 1.15% VSS
-     - 1.17% VDD, 1.08% VSS
+     - 1.18% VDD, 1.09% VSS (run again after the tile's run; 1.17% and 1.08% without it)
    * - power (sign-off's workload, TT)
      - 383.68 mW
-     - 102.78 mW
+     - 383.11 mW (run again after the tile's run; 102.78 mW without it)
    * - RTL comparison, gate-level runs, LVS, grid, routing rule check, mutants
      - pass
      - pass
@@ -129,10 +129,16 @@ this build's folder. Both were run again afterwards (below). Against Engine R4:
      - 1.65%
      - 1.61% of 753,764 cells
 
-The power figure is not comparable: with no tile run in the build's folder, sign-off counted the
-tiles at their Liberty power only (macro power 75.80 mW against Engine R4's 356.19 mW, where each
-tile counted with its own run's 17.52 mW). The power check was run again after the tile's run
-(below).
+The full run's power figure is not comparable: with no tile run in the build's folder, sign-off
+counted the tiles at their Liberty power only (macro power 75.80 mW against Engine R4's 356.19 mW,
+where each tile counted with its own run's 17.52 mW).
+
+Afterwards the tile's sign-off ran in the same build folder (``signoff run signoff/tile.toml``,
+four jobs, 30 minutes) on Tile R6's final database: SIGNOFF PASS, 27 checks. The engine's checks
+were then run alone, each with its own output folder: clocks passed (16 of 16 items) with the open
+item removed, and levels, power and ir passed, with power 383.11 mW and IR drop 1.18% VDD and 1.09%
+VSS, each tile counted at its own run's 17.52 mW. The full run was not repeated, so no single
+engine run shows all of these together.
 
 The same clock tree as Engine R4 came 37 ps earlier at the latest flop, since the resistance-aware
 global route moved clock nets up too. The tiles' mean arrivals run from 585.9 ps (tile 2) to

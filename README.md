@@ -28,7 +28,7 @@ Tile R5, again in the runs of Engine R2 and Engine R3, and as Tile R6 on the cur
 engine is not. Its best run, Engine R5, misses setup at SS by 43.3 ps on 3 endpoints (TNS
 -54.7 ps) and has 10 pins over the slew limit at SS. Hold, the clock slew and the port skew pass.
 Its sign-off run ended in SIGNOFF FAIL, with 25 checks passing, slack, electrical and record open,
-and two checks failed for bookkeeping (see the table below). Each figure below names the run that made it, and
+and two checks failed for bookkeeping, which pass when run again alone (see the table below). Each figure below names the run that made it, and
 `runs/index.rst` gives that run's commit.
 
 Engine R5 (record `runs/engine-r5.rst`) is the layout of the current RTL (see RTL freeze below).
@@ -95,7 +95,7 @@ unchanged:
 | Tile power, workload at TT | reported | 17.52 mW | Tile R5 sign-off |
 | Tile DRC, LVS | clean | clean | Tile R5 sign-off |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | Tile R5 |
-| Tile sign-off in the later runs | SIGNOFF PASS | SIGNOFF PASS, 26 checks (Engine R2) and 27 checks (Engine R3); Tile R6 on the RTL of d633932: SIGNOFF PASS, 27 checks | Engine R2 and R3 (`make signoff-tile`), Tile R6 |
+| Tile sign-off in the later runs | SIGNOFF PASS | SIGNOFF PASS, 26 checks (Engine R2) and 27 checks (Engine R3); Tile R6 on the RTL of d633932: SIGNOFF PASS, 27 checks, and again in Engine R5's build folder | Engine R2 and R3 (`make signoff-tile`), Tile R6 |
 | SLVT share | at most 32% | 1.61% of 753,764 cells flat (engine and 16 tiles); Engine R4 1.65% | Engine R5, `make checks-slvt` |
 | Engine outline | 2:1 | 768.96 x 384.48 um | Engine P1 |
 | Channels between tiles | at most 12 um | 9.94 to 10.37 um | Engine R5, `make checks-floorplan-engine` |
@@ -106,12 +106,12 @@ unchanged:
 | Flat clock insertion, skew at SS | 600 ps, 100 ps across the hierarchy, 80 ps in a tile | 640.4 ps and 145.5 ps (both missed), 52.9 ps in a tile; at FF 497.8 ps, 112.8 ps (missed), 44.6 ps. Engine R4: 677.0 ps and 154.5 ps at SS | Engine R5, `make checks-clock` |
 | SRAM clock pins ahead of the registers | about 50 ps | 86.2 ps ahead of the mean flop at SS, extracted (Engine R5; Engine R4 87.2 ps); 42 to 76 ps ahead of their regions' registers after the tree (Engine R3) | Engine R5 `make checks-clock`, Engine R3 |
 | Engine clock slew at TT, port skew | 60 ps, 50 ps | both pass. Engine R4: 129.7 ps at 17 pins of three leaves | Engine R5 sign-off |
-| Engine IR drop at the bumps | 2.5% | 1.17% VDD, 1.08% VSS | Engine R5 sign-off |
+| Engine IR drop at the bumps | 2.5% | 1.18% VDD, 1.09% VSS (with each tile at its own run's power) | Engine R5 sign-off, ir run again after the tile's run |
 | Engine detailed routing | no violation | 0 violations after 8 passes, and again after the ECO stage's second route (9 passes); sign-off's routing rule check passes | Engine R5 |
 | Engine DRC, LVS | clean | both pass (DRC on 601 of 3,003 windows, 56 minutes on ten jobs) | Engine R5 sign-off |
 | Scan flush, final netlists | no bit lost | all 4 tile chains and 17 engine chains | Engine R5 (`make scan-tile`, `make scan-engine`) |
 | Four-state run, final netlists | no unknown control output | engine passes (363 samples); tile fails 1 of 155 samples (the scan stitch of commit 1c74604 mends it on the placed tile, not yet routed) | Engine R5 |
-| Engine sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass, open are slack, electrical and record; clocks failed only on the stale open item for the clock slew (every clock item passed, and the item was removed), levels because no tile run lay in that build's folder (Engine R4: SIGNOFF OPEN, 26 pass; Engine R3: SIGNOFF OPEN, 24 pass) | Engine R5 |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass, open are slack, electrical and record; clocks failed only on the stale open item for the clock slew (the item was removed, and clocks alone then passed, 16 of 16), levels because no tile run lay in that build's folder (after Tile R6's sign-off there, SIGNOFF PASS with 27 checks, levels, power and ir run alone passed; power 383.11 mW). Engine R4: SIGNOFF OPEN, 26 pass | Engine R5 |
 
 Closed: the RTL of every unit, the reference model with its vectors, the sign-off bench, coverage
 and mutants (again on the RTL of d633932), the tile's constraints in both modes, and the tile:
@@ -120,8 +120,9 @@ At the engine, Engine R5 passes lock, size, design, structure, crossings, placem
 with the synthesized netlist (the tiles' scan inputs held at 0, which a tile ignores in functional
 mode), bench, coverage, parasitics, corners, the RTL comparison, the gate-level runs, grid, power,
 macros, exceptions, constrained, sdc, LVS, mutants, IR at the bump points, the routing rule check,
-DRC (on sign-off's 601 of 3,003 windows) and goals (25 checks). Its hold, clock slew and port
-skew pass at every corner in both modes. The ECO stage repairs the routed layout by script and
+DRC (on sign-off's 601 of 3,003 windows) and goals (25 checks in the full run), and clocks and
+levels when run again alone. Its hold, clock slew and port skew pass at every corner in both
+modes. The ECO stage repairs the routed layout by script and
 routes it again without losing the unchanged nets' routes. `make views` wrote both levels'
 hand-off views from Engine R5 and Tile R6.
 
