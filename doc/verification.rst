@@ -126,8 +126,8 @@ Known weaknesses
   inputs and the unreset registers through the logic and ends each chain on a register they never
   reach. On the tile exactly four registers qualify (the reset, broadcast-valid and gather-request
   port registers and ``ga_valid``), one for each chain, and the stitch stops with an error if
-  fewer remain. The four-state run on the final netlist is what shows the result; on the placed
-  tile with this stitch it passes (155 samples), and no routed tile has been built with it yet.
+  fewer remain. The four-state run on the final netlist is what shows the result; on Tile R7, routed
+  with this stitch, it passes (155 samples).
 - BUSY stays high for about three ``pclk`` cycles after DONE can be read. The interface allows it,
   but software that writes START at once then gets ERR_START.
 

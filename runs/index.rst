@@ -207,3 +207,12 @@ with 5% OCV and 30 ps of setup uncertainty. Each run has a record of its own in 
      - router 0 (first route 8 passes, second 9); sign-off DRC, LVS and rule check pass
      - global route +3.7 ps after repair (Engine R4 -119.7); ECO stage -42.2 ps and -8.3 ps before
        its repairs; record in engine-r5.rst
+   * - Tile R7
+     - bdc180c
+     - synthesis to GDS with the scan stitch of commit 1c74604; no sign-off run yet
+     - +10.9 (final report; Tile R6 +22.6)
+     - 0
+     - 0 violations in the final report
+     - 0
+     - router 0
+     - four-state run on the final netlist passes (155 samples), scan flush passes on all 4 chains

@@ -110,7 +110,7 @@ unchanged:
 | Engine detailed routing | no violation | 0 violations after 8 passes, and again after the ECO stage's second route (9 passes); sign-off's routing rule check passes | Engine R5 |
 | Engine DRC, LVS | clean | both pass (DRC on 601 of 3,003 windows, 56 minutes on ten jobs) | Engine R5 sign-off |
 | Scan flush, final netlists | no bit lost | all 4 tile chains and 17 engine chains | Engine R5 (`make scan-tile`, `make scan-engine`) |
-| Four-state run, final netlists | no unknown control output | engine passes (363 samples); tile fails 1 of 155 samples (the scan stitch of commit 1c74604 mends it on the placed tile, not yet routed) | Engine R5 |
+| Four-state run, final netlists | no unknown control output | engine passes (363 samples); tile fails 1 of 155 samples. Tile R7, routed with the scan stitch of commit 1c74604, passes (155 samples) but is not yet signed off or under an engine layout | Engine R5, Tile R7 |
 | Engine sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass, open are slack, electrical and record; clocks failed only on the stale open item for the clock slew (the item was removed, and clocks alone then passed, 16 of 16), levels because no tile run lay in that build's folder (after Tile R6's sign-off there, SIGNOFF PASS with 27 checks, levels, power and ir run alone passed; power 383.11 mW). Engine R4: SIGNOFF OPEN, 26 pass | Engine R5 |
 
 Closed: the RTL of every unit, the reference model with its vectors, the sign-off bench, coverage
@@ -130,9 +130,9 @@ Open, all listed in `signoff/pending` with figure and cause: the engine's setup 
 3 endpoints, which the ECO stage's second route took below zero) and 10 pins over the slew limit;
 the own flat timing, which finds the same setup paths; the flat clock, whose insertion (640 ps)
 and skew across the hierarchy (146 ps) miss at SS; the tile's four-state run on its final netlist
-(mended in the scan stitch, not yet in a routed tile); and the engine's row in `runs/signoff.csv`.
-The next layout (the tile with the new stitch, the engine with the minimum-width clock trunk
-below) has not been built. Sign-off accepts only one list of open items, so the bench's items
+(mended in the scan stitch: Tile R7, routed with it, passes, but is not yet signed off); and the engine's row in `runs/signoff.csv`.
+Of the next layout, Tile R7 (the new stitch) is routed to GDS; the engine with the
+minimum-width clock trunk below has not been built. Sign-off accepts only one list of open items, so the bench's items
 stand in `signoff/pending` too and `tb/pending` is not kept.
 
 The plan asks for the H-tree on double-width M7. The kit's M4 to M7 width tables allow the minimum
