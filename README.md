@@ -28,8 +28,8 @@ Tile R5, again in the runs of Engine R2 and Engine R3, and as Tile R6 on the cur
 engine is not. Its best run, Engine R5, misses setup at SS by 43.3 ps on 3 endpoints (TNS
 -54.7 ps) and has 10 pins over the slew limit at SS. Hold, the clock slew and the port skew pass.
 Its sign-off run ended in SIGNOFF FAIL, with 25 checks passing, slack, electrical and record open,
-and two checks failed for bookkeeping, which pass when run again alone (see the table below). Each figure below names the run that made it, and
-`runs/index.rst` gives that run's commit.
+and two checks failed for bookkeeping, which pass when run again alone (see the table below).
+Each figure below names the run that made it, and `runs/index.rst` gives that run's commit.
 
 Engine R5 (record `runs/engine-r5.rst`) is the layout of the current RTL (see RTL freeze below).
 It starts from Engine R4's clock tree database. Its global route assigns layers with the wires'
@@ -44,7 +44,7 @@ changed and with wider margins than in Engine R4 (setup 40 ps, hold 20 ps, slew 
 block globally with the first route's guides given back to the 60,048 unchanged nets, and routed
 it in detail again. The second route again cost setup: 3 endpoints end below zero, the worst
 (`u_act_root.read_bank` to `u_act_root.bc_data[26]`, whose capture clock comes 101 ps before the
-launch clock) at -43.3 ps. Hold stayed at +3.7 ps.
+launch clock) at -43.3 ps. Hold ended at +3.7 ps in the stage's own report.
 
 Earlier engine runs: Engine R4 (record `runs/engine-r4.rst`) was the reference before Engine R5
 (setup -36.6 ps on 57 endpoints, 22 pins over the slew limit and clock slew at TT of 129.7 ps on
