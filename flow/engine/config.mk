@@ -8,7 +8,9 @@ TILE_VIEWS ?= $(ENGINE_ROOT)/build/tile/results/asap7/tile/base
 export PLATFORM = asap7
 export DESIGN_NAME = ste_engine
 export DESIGN_NICKNAME = engine
-export NUM_CORES = 6
+# Threads of every engine stage, pinned so that runs repeat. The engine runs alone on a 15-core
+# machine: at 6 threads its detailed route took 1 h 41 min and its ECO stage 1 h 28 min (Engine R6).
+export NUM_CORES = 12
 
 # sources
 export SYNTH_HDL_FRONTEND = slang

@@ -9,8 +9,8 @@
 
 set block [ord::get_db_block]
 
-# The second detailed route is a full one (see below), so this stage takes ten threads of its own.
-set_thread_count 10
+# The flow's pinned thread count (NUM_CORES)
+set_thread_count $::env(NUM_CORES)
 
 # Supplies of the do-not-touch trunk and H-tree buffers, which global_connect skips. The clock
 # tree stage connects them before they become do-not-touch; this repeats it for databases built
@@ -100,13 +100,21 @@ while {[gets $stream line] >= 0} {
 close $stream
 puts "engine_eco: [llength $violation_nets] nets in the router's leftover violations: $violation_nets"
 
-# Snapshot of every instance (master and location) and of every signal net's pins, to find what the
-# repairs change
+# Snapshot of every instance (footprint and location) and of every signal net's pins, to find what
+# the repairs change. A threshold swap (LVT to SLVT, the repairs' VTSwapSpeed move) keeps the cell's
+# footprint and pins, so it changes no net: the kit's cells of one function and drive share one
+# layout outline and pin shapes across the thresholds, and the name differs only in its suffix. In
+# Engine R6, nets of such cells were counted as changed and took a new global route; net21939 (153
+# loads) was one of them and ended 24 pins over the slew limit at FF after the second route.
+proc eco_footprint {master} {
+  regsub {_ASAP7_75t_(L|SL|R)$} $master {_ASAP7_75t} footprint
+  return $footprint
+}
 proc eco_net_key {net} {
   set key {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend key "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]/[$inst getOrient]"
+    lappend key "[$inst getName]/[[$iterm getMTerm] getName]/[eco_footprint [[$inst getMaster] getName]]/[$inst getLocation]/[$inst getOrient]"
   }
   foreach bterm [$net getBTerms] {
     lappend key [$bterm getName]
@@ -145,6 +153,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 # 22 of repair_design's repeaters ended over the slew limit.
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 40
+# The setup repair sizes loads up (in Engine R6 five AO22x1 on net21939 became AO22x2) and adds no
+# slew check of its own, so the slew repair runs again over its result.
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -hold -hold_margin 20 -sequence "buffer"
 
 # Only new and resized instances move in legalization.
@@ -157,7 +168,7 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [dict get $before $name] master x y
-  if {[[$inst getMaster] getName] ne $master} {
+  if {[eco_footprint [[$inst getMaster] getName]] ne [eco_footprint $master]} {
     lappend changed_insts $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
