@@ -168,7 +168,7 @@ SIGNOFF PASS from `signoff` counts as signed off.
 | Command | What it does |
 |---|---|
 | `make ci` | The CI test (`.ci/run` calls it): the model's tests, the unit benches, the four-state reset run, sign-off's lock, design, bench, coverage and mutant checks at both levels, the tile flow through detailed placement, the floorplan and placed-database checks, and `signoff --early` on the placed tile and the engine's synthesized netlist. It took 32 minutes on a clean clone of commit 3cf078b, before the coverage check (about 2 minutes more) joined it. |
-| `make signoff` | Both levels to GDS from the sources (the engine waits for the tile's routed views), `signoff run` at both levels, and the own checks: the scan shift and four-state runs on both final netlists, the tile's clock tree and routed-floorplan checks, and `make checks`. Every step runs, and the target fails at the end if any of them failed. From a fresh clone with the tile's build reused, the engine took about 2.6 hours to GDS and the sign-off steps about an hour more (Engine R2). The stages of Tile R7 and Engine R6 add up to about six and a half hours from an empty build folder on six threads: the tile about 1 h 20 min to its views, the engine about 20 minutes to its clock tree, 28 minutes of global route, 1 h 41 min of detailed route, 1 h 28 min of ECO stage, 11 minutes of final stage with the threshold swaps and the GDS, then about an hour of sign-off (the tile's 29 minutes run beside the engine's final stage). Run it alone on this machine: the engine's sign-off holds up to 16 GB, and beside other large jobs the OOM handler stopped it once (Engine R6). |
+| `make signoff` | Both levels to GDS from the sources (the engine waits for the tile's routed views), then `signoff run` at both levels and the own checks side by side (four jobs): the scan shift and four-state runs on both final netlists, the tile's clock tree and routed-floorplan checks, and `make checks`. Every step runs, and the target fails at the end if any of them failed. The engine's stages run on 12 pinned threads since Engine R7 (six before). Engine R7's stages: the engine about 20 minutes to its clock tree, 32 minutes of global route, 57 minutes of detailed route, the ECO stage and the final stage (figures in `runs/engine-r7.rst`); Tile R8's clock tree to views about 57 minutes on six threads. Then about an hour of sign-off. Run it alone on this machine: the engine's sign-off holds up to 16 GB, and beside other large jobs the OOM handler stopped it once (Engine R6). |
 | `make views` | The hand-off views of both levels in `build/views`: GDS, LEF, SS, TT and FF Liberty (each written in a session of its own corner), netlist, SPEF and SDC |
 | `make checks` | Flat timing across the hierarchy (setup at SS and hold at FF, functional and shift modes), flat clock insertion and skew, SLVT share, channel widths, tile utilization at the floorplan and sliced flops on the routed tile; `make checks-tests` runs each on a bad input |
 | `make tile-final`, `make engine-final` | Each level to GDS; a stage reruns only when the content of its inputs changed |
