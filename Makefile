@@ -74,13 +74,13 @@ check: tile-check check-placed-tile
 ci: model unit fourstate-rtl bench coverage mutants tile-place check early
 
 # Full sign-off from the sources: both levels to GDS, the sign-off command at each level, then the
-# own checks. Every step runs, and the target fails at the end if any of them failed. The tile's
-# sign-off runs while the engine is built; the engine's sign-off and the own checks then run side
-# by side. A step that cannot run (the engine failed to build) counts as failed.
+# own checks. Every step runs, and the target fails at the end if any of them failed. A step that
+# cannot run (the engine failed to build) counts as failed.
 SIGNOFF_DIR = build/signoff
 SIGNOFF_JOBS ?= 8
-SIGNOFF_LATE_STEPS = signoff-engine signoff-tile scan-tile scan-engine fourstate-tile-netlist \
-                     fourstate-engine-netlist tile-clock tile-check-routed checks
+SIGNOFF_STEPS = signoff-engine signoff-tile
+SIGNOFF_LATE_STEPS = scan-tile scan-engine fourstate-tile-netlist fourstate-engine-netlist \
+                     tile-clock tile-check-routed checks
 
 signoff-tile: tile-views
 	signoff run signoff/tile.toml -j 4 --out $(SIGNOFF_DIR)/tile
@@ -92,18 +92,21 @@ signoff-engine: engine-final tile-views
 signoff-step-%:
 	@$(MAKE) --no-print-directory -k $* || echo "$*" >> $(SIGNOFF_DIR)/failed
 
-# The engine is built first, then both levels' sign-off and the own checks run side by side (four
-# jobs: the engine's sign-off holds up to 16 GB). With the tile's sign-off beside the engine's build,
-# a make signoff whose layouts were already built waited 31 minutes for it alone.
+# The engine is built first, then both levels' sign-off side by side, then the own checks. The
+# engine's sign-off holds up to 17 GB: beside the tile's sign-off and three flat timing runs (four
+# jobs, Engine R7) the kernel's OOM handler killed it, as it did beside the own checks and a
+# make views in Engine R6. With the tile's sign-off beside the engine's build, a make signoff whose
+# layouts were already built had waited 31 minutes for it alone.
 signoff: tile-views
 	@mkdir -p $(SIGNOFF_DIR) && rm -f $(SIGNOFF_DIR)/failed
 	@$(MAKE) --no-print-directory signoff-step-engine-final
 	@if grep -qx engine-final $(SIGNOFF_DIR)/failed 2>/dev/null; then \
 	  $(MAKE) --no-print-directory signoff-step-signoff-tile; \
-	  for step in $(filter-out signoff-tile,$(SIGNOFF_LATE_STEPS)); do \
+	  for step in signoff-engine $(SIGNOFF_LATE_STEPS); do \
 	    echo "$$step (not run: engine-final failed)" >> $(SIGNOFF_DIR)/failed; done; \
 	else \
-	  $(MAKE) --no-print-directory -j 4 $(addprefix signoff-step-,$(SIGNOFF_LATE_STEPS)); \
+	  $(MAKE) --no-print-directory -j 2 $(addprefix signoff-step-,$(SIGNOFF_STEPS)); \
+	  $(MAKE) --no-print-directory -j 3 $(addprefix signoff-step-,$(SIGNOFF_LATE_STEPS)); \
 	fi
 	@if [ -s $(SIGNOFF_DIR)/failed ]; then echo "make signoff: failed:"; cat $(SIGNOFF_DIR)/failed; exit 1; fi
 	@echo "make signoff: every step passed"

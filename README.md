@@ -11,9 +11,9 @@ It is built on ASAP7 at 1.0 GHz in two levels, the hardened tile (`ste_tile`) an
 
 ![Engine after detailed placement (Engine R1): tiles in blue, SRAMs in orange, the top's cells in green, ports in red](doc/images/engine_placed.png)
 
-![Routed tile (Tile R7), signal metals M2 to M6](doc/images/tile_routed.png)
+![Routed tile (Tile R8), signal metals M2 to M6](doc/images/tile_routed.png)
 
-![Routed engine (Engine R6): the top's own metals M2 to M7 with the supply straps, tiles and SRAMs as outlines](doc/images/engine_routed.png)
+![Routed engine (Engine R7): the top's own metals M2 to M7 with the supply straps, tiles and SRAMs as outlines](doc/images/engine_routed.png)
 
 `make engine-images` draws the placed engine, `make tile-image-routed` the routed tile and
 `make tile-images` the placed tile (`doc/images/tile_placed.png`) and `make engine-image-routed`
@@ -24,31 +24,38 @@ The specification, the interface, the integration notes and the design review ar
 ## Status
 
 Both levels are laid out at full size and routed to GDS. The tile is signed off (SIGNOFF PASS:
-Tile R5, Tile R6 on the current RTL, and Tile R7, the tile under the current engine layout). The
-engine is not. Its latest run, Engine R6, passes setup and hold at every corner in both modes
-(setup +8.9 ps at SS, hold +18.4 ps at FF) and the flat timing across the hierarchy, but leaves 24
-pins over the slew limit at FF on one 152-load net, and misses the flat clock's insertion and skew
-and the tile's own clock tree (Tile R7). Its sign-off run ended in SIGNOFF OPEN: 28 checks pass,
-open are electrical (those slew pins) and the engine's record row.
+Tile R5, Tile R6 on the current RTL, Tile R7, and Tile R8, the tile under the current engine
+layout). Its own clock tree now passes (Tile R8: 117.2 to 171.9 ps from the clock pin, skew
+54.8 ps). The engine's latest run, Engine R7, passes setup and hold at every corner in both modes
+and has no pin over the slew limit in the final report. @@STATUS_SIGNOFF@@
 Each figure below names the run that made it, and `runs/index.rst` gives that run's commit.
+The figures of Engine R7 and Tile R8 come from the build folder written by commits af09de5 (the
+engine's stages) and 6a442ce (the tile's clock tree stage on), and from `make signoff` in a fresh
+clone of commit 873247b (see below).
 
-Engine R6 (record `runs/engine-r6.rst`) is the layout of the current RTL (see RTL freeze below)
-with Tile R7 (the scan stitch that ends each chain on a register known after reset, record
-`runs/tile-r7-route.rst`) and the clock trunk and H-tree at minimum width with wider spacing. It
-was built from an empty build folder: the tile and the engine up to its clock tree by
-`make engine-final` in a clone of commit bdc180c, then by `make signoff` in the project's
-checkout from the global route on, by the content stamps. Its global route read +0.2 ps after the
-stage's repair, and its detailed route converged to 0 violations in seven passes. The ECO stage
-read -143.6 ps on the first route's extraction (the path from `u_act_root.read_bank` through one
-placement buffer with 149 loads to `u_act_root.bc_data[28]`, whose capture clock comes 106 ps
-before the launch clock), repaired it to +41.0 ps on its estimate, and after its second route read
--33.0 ps on 9 endpoints, hold +18.4 ps. The loss in the second route was traced on Engine R5: the
-repairs judge the nets they touch by a placement estimate, which gave a 65-load net on the lower
-metals less than half its extracted resistance, and the second route then gave that net a new
-route. The final stage therefore swaps cells from LVT to the SLVT cell of the same footprint and
-pins (`flow/scripts/engine_vt_swap.tcl`), which changes no wire, on every path under 20 ps and at
-the drivers of pins over the slew limit, undoing any swap that breaks hold: 161 cells, setup
--33.0 ps to +8.9 ps on the ECO stage's extraction and in the final report's own.
+Engine R7 (record `runs/engine-r7.rst`) is the layout of the current RTL (see RTL freeze below)
+with Tile R8 (record `runs/tile-r8-route.rst`). Tile R8 is Tile R7's placement taken from the
+clock tree stage on with the delay-buffer trimming of commit 57427bd, which matches the buffers'
+leaf names; in Tile R7 it had matched none, and the routed tree spanned 219.1 ps. Engine R7 was
+rebuilt from synthesis by `make engine-final` in the project's checkout, on 12 pinned threads.
+Its ECO stage (commit af09de5) no longer counts a threshold swap as a change to a net: a swapped
+cell keeps its footprint and pins, so its nets keep the first route's guides. In Engine R6 every
+net of a swapped cell had taken a new route, among them the 153-load net that ended 24 pins over
+the slew limit at FF. On Engine R6's first route the same stage changed 1,239 nets instead of
+1,447 and left 2 slew pins instead of 26, at equal setup. In Engine R7 the global route read
++1.6 ps after its repair and the detailed route converged in seven passes; the ECO stage read
+-55.3 ps on the first route's extraction (Engine R6: -143.6 ps), repaired it to +40.7 ps on its
+estimate, and after its second route read -1.9 ps on one endpoint, hold +14.0 ps, 3 slew pins.
+The final stage's threshold swaps (72 cells, `flow/scripts/engine_vt_swap.tcl`) took setup to
++20.8 ps and the slew pins to none.
+
+Engine R6 (record `runs/engine-r6.rst`) was the reference before Engine R7: setup +8.9 ps at
+sign-off after 161 threshold swaps, 24 pins over the slew limit at FF on one 152-load net, SIGNOFF
+OPEN with 28 checks passing. It introduced the final stage's threshold swaps, after the ECO
+stage's second route had again taken back most of what its repairs gained (-143.6 ps before the
+repairs, +41.0 ps on their estimate, -33.0 ps after the second route): the repairs judge the nets
+they touch by a placement estimate, which on Engine R6 gave nets of 30 to 79 pins about half their
+extracted wire delay and nets of 80 pins and more about a quarter of it.
 
 Earlier engine runs: Engine R5 (record `runs/engine-r5.rst`) was the reference before Engine R6
 (setup -43.3 ps on 3 endpoints after the ECO stage, 10 pins over the slew limit, SIGNOFF FAIL
@@ -96,26 +103,26 @@ unchanged:
 | CIN_PER_TILE | 6 to 8, nearest 26,000 cells a tile | 6 | Tile S1 |
 | Tile cells after synthesis | about 26,000 planned | 41,122 (+58%), neither padded nor cut | Tile S1 |
 | Top's own cells after synthesis | about 14,000 planned | 39,631 (36,805 logic) at Engine P1; 40,354 (37,434 logic) on the RTL of d633932 | Engine P1, Engine R4 |
-| Tile setup at SS, routed | no violation | +10.9 ps, TNS 0 (Tile R7); +22.6 ps in Tile R5 and R6 | Tile R7 sign-off |
-| Tile hold, routed | no violation | +1.3 ps at FF (Tile R7); +5.8 ps in Tile R5 and R6 | Tile R7 sign-off |
-| Tile clock insertion, skew at SS | 200 ps, 80 ps | 117.4 to 219.1 ps, 101.7 ps, both missed (Tile R7); 117.5 to 170.3 ps, 52.8 ps in Tile R5 and R6 | Tile R7 (`make tile-clock` in `make signoff`), Tile R5 |
+| Tile setup at SS, routed | no violation | +28.2 ps, TNS 0 (Tile R8); +10.9 ps in Tile R7, +22.6 ps in Tile R5 and R6 | Tile R8 sign-off |
+| Tile hold, routed | no violation | +7.3 ps at FF (Tile R8); +1.3 ps in Tile R7, +5.8 ps in Tile R5 and R6 | Tile R8 sign-off |
+| Tile clock insertion, skew at SS | 200 ps, 80 ps | 117.2 to 171.9 ps, 54.8 ps, both pass (Tile R8; at FF 75.4 to 122.8 ps, 47.4 ps); Tile R7 missed both (219.1 ps, 101.7 ps) | Tile R8 (`make tile-clock`) |
 | Tile clock slew at the flops, TT | 60 ps | 50.5 ps | Tile R5 sign-off |
 | Tile utilization at the floorplan | 58% | 58.00% | Tile P1, `make check` in CI |
-| Sliced flops outside their column | 0 on the routed tile | 0 of 2,952 | Tile R5 |
-| Tile IR drop | 0.5% | 0.43% (Tile R7); 0.43% VDD, 0.38% VSS in Tile R5 | Tile R7 and R5 sign-off |
-| Tile power, workload at TT | reported | 17.63 mW (Tile R7); 17.52 mW in Tile R5 | Tile R7 and R5 sign-off |
+| Sliced flops outside their column | 0 on the routed tile | 0 of 2,952 | Tile R8, `make checks` in `make signoff` |
+| Tile IR drop | 0.5% | 0.37% VDD, 0.43% VSS (Tile R8); 0.43% in Tile R7 | Tile R8 sign-off |
+| Tile power, workload at TT | reported | 17.53 mW (Tile R8); 17.63 mW in Tile R7, 17.52 mW in Tile R5 | Tile R8 sign-off |
 | Tile DRC, LVS | clean | clean | Tile R5 sign-off |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | Tile R5 |
-| Tile sign-off in the later runs | SIGNOFF PASS | SIGNOFF PASS, 26 checks (Engine R2) and 27 checks (Engine R3); Tile R6 on the RTL of d633932: 27 checks, and again in Engine R5's build folder; Tile R7: 27 checks, twice in Engine R6's build folder (the second inside `make signoff`) | Engine R2 and R3 (`make signoff-tile`), Tile R6, Tile R7 |
-| SLVT share | at most 32% | 1.47% of 751,942 cells flat (engine and 16 tiles), with the final stage's 161 swaps; Engine R5 1.61% | Engine R6, `make checks` in `make signoff` |
+| Tile sign-off in the later runs | SIGNOFF PASS | SIGNOFF PASS, 26 checks (Engine R2) and 27 checks (Engine R3); Tile R6 on the RTL of d633932: 27 checks, and again in Engine R5's build folder; Tile R7: 27 checks, twice in Engine R6's build folder (the second inside `make signoff`); Tile R8: 27 checks (`make signoff-tile`'s command in the checkout) @@TILE_SIGNOFF_MAKE@@ | Engine R2 and R3 (`make signoff-tile`), Tile R6, Tile R7, Tile R8 |
+| SLVT share | at most 32% | 1.61% of 753,377 cells flat (engine and 16 tiles), with the final stage's 72 swaps; Engine R6 1.47% | Engine R7, `make checks` in `make signoff` |
 | Engine outline | 2:1 | 768.96 x 384.48 um | Engine P1 |
-| Channels between tiles | at most 12 um | 9.94 to 10.37 um | Engine R6, `make checks` |
+| Channels between tiles | at most 12 um | 9.94 to 10.37 um | Engine R7, `make checks` |
 | Engine setup at SS | no violation | +8.9 ps at SS in functional mode (shift +358.6 ps), passing at TT and FF, after the final stage's 161 threshold swaps; -33.0 ps (9 endpoints) after the ECO stage's second route, -143.6 ps before its repairs. Engine R5: -43.3 ps (3 endpoints) | Engine R6 sign-off (slack, 36 of 36 items) |
 | Engine hold | no violation | passes at every corner in both modes, least +18.4 ps at FF | Engine R6 sign-off |
 | Engine slew, capacitance | Liberty limits | 24 pins over the slew limit at FF (worst 0.332 ns against 0.32, one 152-load net), none at SS or TT, missed; capacitance passes. Engine R5: 10 pins at SS, worst 0.457 ns | Engine R6 sign-off |
-| Flat timing across the hierarchy | no violation | passes: setup at SS +5.9 ps in functional mode and +358.6 ps in shift mode, hold at FF +5.2 ps in both. Engine R5: setup -43.3 ps | Engine R6, `make checks` |
-| Flat clock insertion, skew at SS | 600 ps, 100 ps across the hierarchy, 80 ps in a tile | 633.7 ps, 144.1 ps and 101.6 ps in a tile, all missed (Tile R7's own tree, whose cause is mended in commit 57427bd but not yet routed, is 102 ps of it); at FF 468.3 ps, 95.2 ps, 71.1 ps, all pass. Engine R5: 640.4, 145.5 and 52.9 ps at SS | Engine R6, `make checks` |
-| SRAM clock pins ahead of the registers | about 50 ps | 89.3 ps ahead of the mean flop at SS, extracted (Engine R6; Engine R5 86.2 ps); 42 to 76 ps ahead of their regions' registers after the tree (Engine R3) | Engine R6 `make checks`, Engine R3 |
+| Flat timing across the hierarchy | no violation | passes: setup at SS +16.8 ps in functional mode and +361.9 ps in shift mode, hold at FF +7.3 ps in both; every one of 96,282 flop clock pins sees a clock edge. Engine R6: +5.9 ps, +5.2 ps | Engine R7 with Tile R8, `make checks` in `make signoff` |
+| Flat clock insertion, skew at SS | 600 ps, 100 ps across the hierarchy, 80 ps in a tile | 589.0 ps, 92.2 ps and 54.9 ps in a tile, all pass (latest flop in tile 5, earliest in the top at 496.8 ps); at FF 447.1 ps, 74.7 ps, 47.5 ps, all pass. Engine R6 with Tile R7: 633.7, 144.1 and 101.6 ps, all missed | Engine R7 with Tile R8, `make checks` in `make signoff` |
+| SRAM clock pins ahead of the registers | about 50 ps | 83.0 ps ahead of the mean flop at SS, extracted (463.0 to 487.4 ps; Engine R6 89.3 ps); 42 to 76 ps ahead of their regions' registers after the tree (Engine R3) | Engine R7 `make checks`, Engine R3 |
 | Engine clock slew at TT, port skew | 60 ps, 50 ps | both pass (clocks, 16 of 16 items) | Engine R6 sign-off |
 | Engine IR drop at the bumps | 2.5% | 1.22% VDD, 1.25% VSS (with each tile at its own run's power). Engine R5: 1.18%, 1.09% | Engine R6 sign-off |
 | Engine detailed routing | no violation | 0 violations after 7 passes, and again after the ECO stage's second route (7 passes); sign-off's routing rule check passes | Engine R6 |
@@ -168,7 +175,7 @@ SIGNOFF PASS from `signoff` counts as signed off.
 | Command | What it does |
 |---|---|
 | `make ci` | The CI test (`.ci/run` calls it): the model's tests, the unit benches, the four-state reset run, sign-off's lock, design, bench, coverage and mutant checks at both levels, the tile flow through detailed placement, the floorplan and placed-database checks, and `signoff --early` on the placed tile and the engine's synthesized netlist. It took 32 minutes on a clean clone of commit 3cf078b, before the coverage check (about 2 minutes more) joined it. |
-| `make signoff` | Both levels to GDS from the sources (the engine waits for the tile's routed views), then `signoff run` at both levels and the own checks side by side (four jobs): the scan shift and four-state runs on both final netlists, the tile's clock tree and routed-floorplan checks, and `make checks`. Every step runs, and the target fails at the end if any of them failed. The engine's stages run on 12 pinned threads since Engine R7 (six before). Engine R7's stages: the engine about 20 minutes to its clock tree, 32 minutes of global route, 57 minutes of detailed route, the ECO stage and the final stage (figures in `runs/engine-r7.rst`); Tile R8's clock tree to views about 57 minutes on six threads. Then about an hour of sign-off. Run it alone on this machine: the engine's sign-off holds up to 16 GB, and beside other large jobs the OOM handler stopped it once (Engine R6). |
+| `make signoff` | Both levels to GDS from the sources (the engine waits for the tile's routed views), then `signoff run` at both levels side by side, then the own checks (three jobs): the scan shift and four-state runs on both final netlists, the tile's clock tree and routed-floorplan checks, and `make checks`. Every step runs, and the target fails at the end if any of them failed. The engine's stages run on 12 pinned threads since Engine R7 (six before): Engine R7 took 3 h 40 min from synthesis to GDS (17 minutes to its clock tree, 32 minutes of global route, 57 minutes of detailed route, 1 h 36 min of ECO stage, about 16 minutes of final stage and GDS); Tile R7 took about 1 h 15 min from synthesis to its views on six threads. Sign-off takes about an hour more. Run it alone on this machine: the engine's sign-off holds up to 17 GB, and the OOM handler killed it beside other large jobs twice (Engine R6 beside the own checks and `make views`, Engine R7 beside the tile's sign-off and three flat timing runs, when both sign-offs and the own checks ran as four jobs). |
 | `make views` | The hand-off views of both levels in `build/views`: GDS, LEF, SS, TT and FF Liberty (each written in a session of its own corner), netlist, SPEF and SDC |
 | `make checks` | Flat timing across the hierarchy (setup at SS and hold at FF, functional and shift modes), flat clock insertion and skew, SLVT share, channel widths, tile utilization at the floorplan and sliced flops on the routed tile; `make checks-tests` runs each on a bad input |
 | `make tile-final`, `make engine-final` | Each level to GDS; a stage reruns only when the content of its inputs changed |
