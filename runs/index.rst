@@ -227,3 +227,23 @@ with 5% OCV and 30 ps of setup uncertainty. Each run has a record of its own in 
      - router 0 (first route 7 passes, second 7); sign-off DRC, LVS and rule check pass; SIGNOFF OPEN (electrical, record)
      - global route +0.2 ps after repair; ECO stage -143.6 ps before its repairs, -33.0 ps after its
        second route, +8.9 ps after 161 threshold swaps; record in engine-r6.rst
+   * - Tile R8
+     - 6a442ce (57427bd's trimming)
+     - Tile R7's placement from the clock tree stage to GDS, sign-off: SIGNOFF PASS, 27 checks
+     - +28.2 (sign-off)
+     - 0
+     - +7.3 (FF)
+     - 0
+     - router 0; sign-off DRC and LVS pass
+     - clock tree 117.2 to 171.9 ps, skew 54.8 ps (Tile R7: 219.1 ps, 101.7 ps); four-state and
+       scan flush pass; record in tile-r8-route.rst
+   * - Engine R7
+     - af09de5
+     - synthesis to GDS with Tile R8; threshold swaps kept out of the ECO stage's changed nets
+     - +20.8 (sign-off without DRC)
+     - 0
+     - +14.0 (FF)
+     - 0
+     - router 0 (first route 7 passes, second 8); LVS and rule check pass, DRC not run; SIGNOFF PARTIAL (record open)
+     - global route +1.6 ps after repair; ECO stage -55.3 ps before its repairs, -1.9 ps after its
+       second route (Engine R6: -33.0 ps), +20.8 ps after 72 threshold swaps; record in engine-r7.rst
