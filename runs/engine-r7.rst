@@ -190,3 +190,26 @@ row in ``runs/signoff.csv``); DRC was left out for time (58 minutes in Engine R6
    slew, capacitance   pass at every corner (electrical, 13 of 13)
    power   383.0 mW (workload, TT; 356.2 mW of it in the tiles and SRAMs)
    IR      1.23% VDD (8.59 mV), 1.26% VSS (8.82 mV), at clk_north_2_sram
+
+Full sign-off and record
+------------------------
+
+In the next session the engine's sign-off ran in full on the same build folder, with the engine's
+row in ``signoff/pending`` taken out: ``signoff run signoff/engine.toml -j 8 --record --out
+build/signoff/engine-r7-rec`` in the checkout at commit 98121d7, 12:54 to 13:52 (58 minutes).
+Beside it ran only the tile's stages of a ``make signoff`` in a fresh clone (six threads).
+
+.. code-block:: text
+
+   SIGNOFF PASS engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   slack      36 of 36: setup func SS +20.8 ps, hold func FF +14.0 ps (as without DRC)
+   drc        3 of 3, 3,472 s: 258 rules on 601 of the die's 3,003 windows, 0 violations
+   lvs        7 of 7: 0 shorts, 0 of 61,714 nets open
+   ir         1.23% VDD, 1.26% VSS (8.82 mV at clk_north_2_sram)
+   power      383.03 mW
+   levels     1 of 1 (the tile's sign-off of the fresh clone of 873247b, SIGNOFF PASS)
+   record     16 figures written to runs/signoff.csv, not compared
+
+The run wrote the engine's rows of ``runs/signoff.csv``. DRC judges a sample of windows (601 of
+3,003); sign-off's notes say so, and another ``--seed`` draws others. 399,151 markers lie in 18
+rules that the kit's own blocks break too, and sign-off does not judge them.

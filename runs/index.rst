@@ -240,10 +240,10 @@ with 5% OCV and 30 ps of setup uncertainty. Each run has a record of its own in 
    * - Engine R7
      - af09de5
      - synthesis to GDS with Tile R8; threshold swaps kept out of the ECO stage's changed nets
-     - +20.8 (sign-off without DRC)
+     - +20.8 (sign-off)
      - 0
      - +14.0 (FF)
      - 0
-     - router 0 (first route 7 passes, second 8); LVS and rule check pass, DRC not run; SIGNOFF PARTIAL (record open)
+     - router 0 (first route 7 passes, second 8); sign-off DRC, LVS and rule check pass; SIGNOFF PASS, 29 checks (full run with --record)
      - global route +1.6 ps after repair; ECO stage -55.3 ps before its repairs, -1.9 ps after its
        second route (Engine R6: -33.0 ps), +20.8 ps after 72 threshold swaps; record in engine-r7.rst

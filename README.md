@@ -28,12 +28,12 @@ Tile R5, Tile R6 on the current RTL, Tile R7, and Tile R8, the tile under the cu
 layout). Its own clock tree now passes (Tile R8: 117.2 to 171.9 ps from the clock pin, skew
 54.8 ps). The engine's latest run, Engine R7, passes setup and hold at every corner in both modes
 and has no pin over the slew limit in the final report. Every own check passes on it, the flat clock across the hierarchy
-too (589.0 ps, 92.2 ps at SS). Its full sign-off run has not completed: in `make signoff` the
-kernel's OOM handler killed it (see below), and the run that followed left out DRC for time.
-Run alone afterwards with every check but DRC (`signoff run signoff/engine.toml --only ...`, 21
-minutes), it read SIGNOFF PARTIAL: 28 checks pass, record is open (no engine row in
-`runs/signoff.csv`), DRC was not run. Setup +20.8 ps at SS, hold +14.0 ps at FF, no pin over the
-slew limit, power 383.0 mW, IR drop 1.23% VDD and 1.26% VSS.
+too (589.0 ps, 92.2 ps at SS). The engine is signed off: its full sign-off run on Engine R7,
+alone with `--record` (`signoff run signoff/engine.toml -j 8 --record`, 58 minutes), reads
+SIGNOFF PASS with 29 checks, DRC and LVS among them, and wrote the engine's rows of
+`runs/signoff.csv`. Setup +20.8 ps at SS, hold +14.0 ps at FF, no pin over the slew limit, power
+383.0 mW, IR drop 1.23% VDD and 1.26% VSS. The first attempt, inside `make signoff`, had been
+killed by the kernel's OOM handler (see below).
 Each figure below names the run that made it, and `runs/index.rst` gives that run's commit.
 The figures of Engine R7 and Tile R8 come from the build folder written by commits af09de5 (the
 engine's stages) and 6a442ce (the tile's clock tree stage on), and from `make signoff` in a fresh
@@ -123,19 +123,19 @@ unchanged:
 | SLVT share | at most 32% | 1.61% of 753,377 cells flat (engine and 16 tiles), with the final stage's 72 swaps; Engine R6 1.47% | Engine R7, `make checks` in `make signoff` |
 | Engine outline | 2:1 | 768.96 x 384.48 um | Engine P1 |
 | Channels between tiles | at most 12 um | 9.94 to 10.37 um | Engine R7, `make checks` |
-| Engine setup at SS | no violation | +20.8 ps at SS in functional mode (shift +361.9 ps), +160.8 ps at TT, +226.0 ps at FF, after the final stage's 72 threshold swaps; -1.9 ps (1 endpoint) after the ECO stage's second route, -55.3 ps before its repairs. Engine R6: +8.9 ps | Engine R7 sign-off without DRC (slack, 36 of 36 items) |
-| Engine hold | no violation | passes at every corner in both modes, least +14.0 ps at FF | Engine R7 sign-off without DRC |
-| Engine slew, capacitance | Liberty limits | both pass at every corner (electrical, 13 of 13). Engine R6: 24 pins over the slew limit at FF | Engine R7 sign-off without DRC |
+| Engine setup at SS | no violation | +20.8 ps at SS in functional mode (shift +361.9 ps), +160.8 ps at TT, +226.0 ps at FF, after the final stage's 72 threshold swaps; -1.9 ps (1 endpoint) after the ECO stage's second route, -55.3 ps before its repairs. Engine R6: +8.9 ps | Engine R7 sign-off (slack, 36 of 36 items) |
+| Engine hold | no violation | passes at every corner in both modes, least +14.0 ps at FF | Engine R7 sign-off |
+| Engine slew, capacitance | Liberty limits | both pass at every corner (electrical, 13 of 13). Engine R6: 24 pins over the slew limit at FF | Engine R7 sign-off |
 | Flat timing across the hierarchy | no violation | passes: setup at SS +16.8 ps in functional mode and +361.9 ps in shift mode, hold at FF +7.3 ps in both; every one of 96,282 flop clock pins sees a clock edge. Engine R6: +5.9 ps, +5.2 ps | Engine R7 with Tile R8, `make checks` in `make signoff` |
 | Flat clock insertion, skew at SS | 600 ps, 100 ps across the hierarchy, 80 ps in a tile | 589.0 ps, 92.2 ps and 54.9 ps in a tile, all pass (latest flop in tile 5, earliest in the top at 496.8 ps); at FF 447.1 ps, 74.7 ps, 47.5 ps, all pass. Engine R6 with Tile R7: 633.7, 144.1 and 101.6 ps, all missed | Engine R7 with Tile R8, `make checks` in `make signoff` |
 | SRAM clock pins ahead of the registers | about 50 ps | 83.0 ps ahead of the mean flop at SS, extracted (463.0 to 487.4 ps; Engine R6 89.3 ps); 42 to 76 ps ahead of their regions' registers after the tree (Engine R3) | Engine R7 `make checks`, Engine R3 |
-| Engine clock slew at TT, port skew | 60 ps, 50 ps | both pass (clocks, 16 of 16 items) | Engine R7 sign-off without DRC |
-| Engine IR drop at the bumps | 2.5% | 1.23% VDD, 1.26% VSS (with each tile at its own run's power). Engine R6: 1.22%, 1.25% | Engine R7 sign-off without DRC |
+| Engine clock slew at TT, port skew | 60 ps, 50 ps | both pass (clocks, 16 of 16 items) | Engine R7 sign-off |
+| Engine IR drop at the bumps | 2.5% | 1.23% VDD, 1.26% VSS (with each tile at its own run's power). Engine R6: 1.22%, 1.25% | Engine R7 sign-off |
 | Engine detailed routing | no violation | 0 violations after 7 passes, and again after the ECO stage's second route (8 passes) | Engine R7 |
-| Engine DRC, LVS | clean | LVS passes on Engine R7; DRC not run on Engine R7 (Engine R6: both pass, DRC 58 minutes on eight jobs) | Engine R7 sign-off without DRC, Engine R6 sign-off |
+| Engine DRC, LVS | clean | both pass: DRC 0 violations in 258 rules on the 601 of 3,003 windows that sign-off samples (58 minutes), LVS 0 shorts and 0 of 61,714 nets open | Engine R7 sign-off |
 | Scan flush, final netlists | no bit lost | all 4 tile chains and 17 engine chains | Engine R7 and Tile R8 (`make scan-tile`, `make scan-engine` in `make signoff`) |
 | Four-state run, final netlists | no unknown control output | both pass: engine 363 samples, tile 155 samples | Engine R7 and Tile R8, in `make signoff` |
-| Engine sign-off | SIGNOFF PASS | not complete on Engine R7: killed by the OOM handler inside `make signoff`; run again without DRC: SIGNOFF PARTIAL, 28 checks pass, record open; power 383.0 mW. Engine R6: SIGNOFF OPEN, 28 pass, electrical and record open | Engine R7 (`--only`, every check but DRC), Engine R6 |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, run alone with `--record`; power 383.0 mW. Inside `make signoff` it had been killed by the OOM handler. Engine R6: SIGNOFF OPEN, 28 pass, electrical and record open | Engine R7 sign-off (commit 98121d7's checkout, build folder of af09de5) |
 
 Closed: the RTL of every unit, the reference model with its vectors, the sign-off bench, coverage
 and mutants (again on the RTL of d633932), the tile's constraints in both modes, and the tile:
@@ -143,20 +143,19 @@ placed, routed to GDS and signed off (Tile R8, also inside `make signoff`), with
 the engine and its own clock tree within 200 ps and 80 ps. On Engine R7 with Tile R8 every own
 check passes: flat timing across the hierarchy, the flat clock's insertion and skew at SS and FF,
 the scan flush and the four-state runs of both levels, the SLVT share, the channels, the sliced
-flops and the tile's floorplan. Sign-off's run without DRC on Engine R7 passes lock, size, design, structure,
-placement, crossings, equivalence, bench, coverage, grid, parasitics, RTL comparison, electrical,
-slack, corners, gate-level runs, macros, power, exceptions, clocks, constrained, sdc, LVS,
-mutants, IR, routing rule check, levels and goals (28 checks). The ECO stage repairs the routed layout by
+flops and the tile's floorplan. The engine is signed off (Engine R7, SIGNOFF PASS): sign-off
+passes lock, size, design, structure, placement, crossings, equivalence, bench, coverage, grid,
+parasitics, RTL comparison, electrical, slack, corners, gate-level runs, macros, power,
+exceptions, clocks, constrained, sdc, LVS, mutants, IR, routing rule check, DRC, levels and goals
+(29 checks). The ECO stage repairs the routed layout by
 script and routes it again without losing the unchanged nets' routes, and the final stage swaps
 thresholds where that changes no wire. `make views` wrote both levels' hand-off views from Engine
 R7 and Tile R8.
 
-Open: the engine's full sign-off run of Engine R7 (killed by the OOM handler inside `make
-signoff`; DRC not run on Engine R7, see above), and the engine's row in `runs/signoff.csv`, listed
-in `signoff/pending`. A `make signoff` from an empty build folder in one command has not been run:
-the one of 873247b found every stage built from the same files and rebuilt none. Sign-off accepts
-only one list of open items, so the bench's items stand in `signoff/pending` too and `tb/pending`
-is not kept.
+Open: a `make signoff` from an empty build folder in one command has not yet ended: the one of
+873247b found every stage built from the same files and rebuilt none, and its engine sign-off was
+killed by the OOM handler. `signoff/pending` is empty. Sign-off accepts only one list of open
+items, so the bench's items would stand in `signoff/pending` too, and `tb/pending` is not kept.
 
 The plan asks for the H-tree on double-width M7. The kit's M4 to M7 width tables allow the minimum
 width or five times it and nothing between. Up to Engine R5 the trunk and H-tree used the fivefold
