@@ -78,7 +78,6 @@ ci: model unit fourstate-rtl bench coverage mutants tile-place check early
 # cannot run (the engine failed to build) counts as failed.
 SIGNOFF_DIR = build/signoff
 SIGNOFF_JOBS ?= 8
-SIGNOFF_STEPS = signoff-engine signoff-tile
 SIGNOFF_LATE_STEPS = scan-tile scan-engine fourstate-tile-netlist fourstate-engine-netlist \
                      tile-clock tile-check-routed checks
 
@@ -92,20 +91,24 @@ signoff-engine: engine-final tile-views
 signoff-step-%:
 	@$(MAKE) --no-print-directory -k $* || echo "$*" >> $(SIGNOFF_DIR)/failed
 
-# The engine is built first, then both levels' sign-off side by side, then the own checks. The
-# engine's sign-off holds up to 17 GB: beside the tile's sign-off and three flat timing runs (four
-# jobs, Engine R7) the kernel's OOM handler killed it, as it did beside the own checks and a
-# make views in Engine R6. With the tile's sign-off beside the engine's build, a make signoff whose
-# layouts were already built had waited 31 minutes for it alone.
+# The tile's sign-off runs beside the engine's build, then the engine's sign-off alone, then the own
+# checks (three jobs).
+# - The engine's power and levels checks read the tile's own sign-off run, so that run has to end
+#   before the engine's starts. With both sign-offs side by side, in the make signoff from an empty
+#   build folder of Engine R7, the engine's power check ran 8 minutes in, 25 minutes before the
+#   tile's run ended: it counted the tiles at their Liberty's power (102.6 mW against 383.0 mW),
+#   and levels found no run of the tile.
+# - The engine's sign-off holds up to 17 GB: beside the tile's sign-off and three flat timing runs
+#   the kernel's OOM handler killed it (Engine R7), as it did beside the own checks and a make views
+#   (Engine R6). Nothing runs beside it.
 signoff: tile-views
 	@mkdir -p $(SIGNOFF_DIR) && rm -f $(SIGNOFF_DIR)/failed
-	@$(MAKE) --no-print-directory signoff-step-engine-final
+	@$(MAKE) --no-print-directory -j 2 signoff-step-engine-final signoff-step-signoff-tile
 	@if grep -qx engine-final $(SIGNOFF_DIR)/failed 2>/dev/null; then \
-	  $(MAKE) --no-print-directory signoff-step-signoff-tile; \
 	  for step in signoff-engine $(SIGNOFF_LATE_STEPS); do \
 	    echo "$$step (not run: engine-final failed)" >> $(SIGNOFF_DIR)/failed; done; \
 	else \
-	  $(MAKE) --no-print-directory -j 2 $(addprefix signoff-step-,$(SIGNOFF_STEPS)); \
+	  $(MAKE) --no-print-directory signoff-step-signoff-engine; \
 	  $(MAKE) --no-print-directory -j 3 $(addprefix signoff-step-,$(SIGNOFF_LATE_STEPS)); \
 	fi
 	@if [ -s $(SIGNOFF_DIR)/failed ]; then echo "make signoff: failed:"; cat $(SIGNOFF_DIR)/failed; exit 1; fi
