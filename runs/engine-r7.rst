@@ -194,7 +194,7 @@ row in ``runs/signoff.csv``); DRC was left out for time (58 minutes in Engine R6
 Full sign-off and record
 ------------------------
 
-In the next session the engine's sign-off ran in full on the same build folder, with the engine's
+Later the engine's sign-off ran in full on the same build folder, with the engine's
 row in ``signoff/pending`` taken out: ``signoff run signoff/engine.toml -j 8 --record --out
 build/signoff/engine-r7-rec`` in the checkout at commit 98121d7, 12:54 to 13:52 (58 minutes).
 Beside it ran only the tile's stages of a ``make signoff`` in a fresh clone (six threads).

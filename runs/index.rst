@@ -247,3 +247,12 @@ with 5% OCV and 30 ps of setup uncertainty. Each run has a record of its own in 
      - router 0 (first route 7 passes, second 8); sign-off DRC, LVS and rule check pass; SIGNOFF PASS, 29 checks (full run with --record)
      - global route +1.6 ps after repair; ECO stage -55.3 ps before its repairs, -1.9 ps after its
        second route (Engine R6: -33.0 ps), +20.8 ps after 72 threshold swaps; record in engine-r7.rst
+   * - Engine R7 and Tile R8, from empty
+     - 98121d7 (runs and pending at fd2e681)
+     - one ``make signoff`` from an empty build folder in a fresh clone, both levels to GDS, both sign-offs and every own check
+     - +20.8 (sign-off)
+     - 0
+     - +14.0 (FF)
+     - 0
+     - router 0; layouts equal to Engine R7 and Tile R8; tile SIGNOFF PASS; engine SIGNOFF FAIL on levels and record only (its power check ran before the tile's sign-off ended); power, IR and levels pass when run again
+     - 5 h 30 min; every own check passes; record in engine-r7-release.rst

@@ -34,10 +34,22 @@ SIGNOFF PASS with 29 checks, DRC and LVS among them, and wrote the engine's rows
 `runs/signoff.csv`. Setup +20.8 ps at SS, hold +14.0 ps at FF, no pin over the slew limit, power
 383.0 mW, IR drop 1.23% VDD and 1.26% VSS. The first attempt, inside `make signoff`, had been
 killed by the kernel's OOM handler (see below).
+
+One `make signoff` from an empty build folder, in a fresh clone of 98121d7, rebuilt both levels
+from their sources in one command (5 h 30 min, record `runs/engine-r7-release.rst`). Its layouts
+equal Engine R7 and Tile R8 (the same final netlists and DEF files). The tile's sign-off read
+SIGNOFF PASS (27 checks) and every own check passed with Engine R7's figures. The engine's read
+SIGNOFF FAIL with 28 checks passing and two failing, levels and record, both from the order of the
+steps: the two sign-offs ran side by side, so the engine's power check ran before the tile's run had
+ended and counted the tiles at their Liberty's power (102.6 mW against 383.0 mW). Run again once
+the tile's run was in place, power (383.03 mW), IR and levels pass. Commit 6610831 puts the tile's
+sign-off beside the engine's build and the engine's sign-off after it; no `make signoff` has run
+with that order yet.
 Each figure below names the run that made it, and `runs/index.rst` gives that run's commit.
 The figures of Engine R7 and Tile R8 come from the build folder written by commits af09de5 (the
-engine's stages) and 6a442ce (the tile's clock tree stage on), and from `make signoff` in a fresh
-clone of commit 873247b (see below).
+engine's stages) and 6a442ce (the tile's clock tree stage on), from `make signoff` in a fresh
+clone of commit 873247b, and from the engine's full sign-off run with `--record` at 98121d7; the
+`make signoff` from an empty build folder (98121d7) gave the same figures.
 
 Engine R7 (record `runs/engine-r7.rst`) is the layout of the current RTL (see RTL freeze below)
 with Tile R8 (record `runs/tile-r8-route.rst`). Tile R8 is Tile R7's placement taken from the
@@ -152,9 +164,11 @@ script and routes it again without losing the unchanged nets' routes, and the fi
 thresholds where that changes no wire. `make views` wrote both levels' hand-off views from Engine
 R7 and Tile R8.
 
-Open: a `make signoff` from an empty build folder in one command has not yet ended: the one of
-873247b found every stage built from the same files and rebuilt none, and its engine sign-off was
-killed by the OOM handler. `signoff/pending` is empty. Sign-off accepts only one list of open
+Open: the engine's verdict inside `make signoff`. The `make signoff` from an empty build folder
+built both levels to GDS, passed the tile's sign-off and every own check, and failed the engine's
+levels and record checks from the order of its steps (above); the order is mended in commit
+6610831, but no `make signoff` and no full engine sign-off of that build folder has run since.
+`signoff/pending` is empty. Sign-off accepts only one list of open
 items, so the bench's items would stand in `signoff/pending` too, and `tb/pending` is not kept.
 
 The plan asks for the H-tree on double-width M7. The kit's M4 to M7 width tables allow the minimum
