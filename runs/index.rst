@@ -256,3 +256,12 @@ with 5% OCV and 30 ps of setup uncertainty. Each run has a record of its own in 
      - 0
      - router 0; layouts equal to Engine R7 and Tile R8; tile SIGNOFF PASS; engine SIGNOFF FAIL on levels and record only (its power check ran before the tile's sign-off ended); power, IR and levels pass when run again
      - 5 h 30 min; every own check passes; record in engine-r7-release.rst
+   * - Engine R7 and Tile R8, make signoff
+     - 21bc214
+     - one ``make signoff`` in a fresh clone on the from-empty build folder (no stage rebuilt), with the step order of 6610831
+     - +20.8 (sign-off)
+     - 0
+     - +14.0 (FF)
+     - 0
+     - tile SIGNOFF PASS, 27 checks; engine SIGNOFF PASS, 30 checks (DRC, LVS, levels and record among them)
+     - 1 h 39 min, every step passed; every own check passes; record in engine-r7-make-signoff.rst
