@@ -41,15 +41,18 @@ equal Engine R7 and Tile R8 (the same final netlists and DEF files). The tile's 
 SIGNOFF PASS (27 checks) and every own check passed with Engine R7's figures. The engine's read
 SIGNOFF FAIL with 28 checks passing and two failing, levels and record, both from the order of the
 steps: the two sign-offs ran side by side, so the engine's power check ran before the tile's run had
-ended and counted the tiles at their Liberty's power (102.6 mW against 383.0 mW). Run again once
-the tile's run was in place, power (383.03 mW), IR and levels pass. Commit 6610831 puts the tile's
-sign-off beside the engine's build and the engine's sign-off after it; no `make signoff` has run
-with that order yet.
+ended and counted the tiles at their Liberty's power (102.6 mW against 383.0 mW). Commit 6610831
+puts the tile's sign-off beside the engine's build and the engine's sign-off after it. With that
+order, one `make signoff` in a fresh clone of 21bc214, on the build folder that the from-empty run
+had written (every stamp matched, so no stage was rebuilt), ended with every step passed in 1 h 39
+min (record `runs/engine-r7-make-signoff.rst`): SIGNOFF PASS at the tile (27 checks) and at the
+engine (30 checks, DRC, LVS, levels and record among them), and every own check passes.
 Each figure below names the run that made it, and `runs/index.rst` gives that run's commit.
 The figures of Engine R7 and Tile R8 come from the build folder written by commits af09de5 (the
 engine's stages) and 6a442ce (the tile's clock tree stage on), from `make signoff` in a fresh
 clone of commit 873247b, and from the engine's full sign-off run with `--record` at 98121d7; the
-`make signoff` from an empty build folder (98121d7) gave the same figures.
+`make signoff` from an empty build folder (98121d7) and the `make signoff` at 21bc214 gave the
+same figures.
 
 Engine R7 (record `runs/engine-r7.rst`) is the layout of the current RTL (see RTL freeze below)
 with Tile R8 (record `runs/tile-r8-route.rst`). Tile R8 is Tile R7's placement taken from the
@@ -131,7 +134,7 @@ unchanged:
 | Tile power, workload at TT | reported | 17.53 mW (Tile R8); 17.63 mW in Tile R7, 17.52 mW in Tile R5 | Tile R8 sign-off |
 | Tile DRC, LVS | clean | clean | Tile R5 sign-off |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | Tile R5 |
-| Tile sign-off in the later runs | SIGNOFF PASS | SIGNOFF PASS, 26 checks (Engine R2) and 27 checks (Engine R3); Tile R6 on the RTL of d633932: 27 checks, and again in Engine R5's build folder; Tile R7: 27 checks, twice in Engine R6's build folder (the second inside `make signoff`); Tile R8: 27 checks (`make signoff-tile`'s command in the checkout), and again inside `make signoff` in a fresh clone of 873247b | Engine R2 and R3 (`make signoff-tile`), Tile R6, Tile R7, Tile R8 |
+| Tile sign-off in the later runs | SIGNOFF PASS | SIGNOFF PASS, 26 checks (Engine R2) and 27 checks (Engine R3); Tile R6 on the RTL of d633932: 27 checks, and again in Engine R5's build folder; Tile R7: 27 checks, twice in Engine R6's build folder (the second inside `make signoff`); Tile R8: 27 checks (`make signoff-tile`'s command in the checkout), and again inside `make signoff` in fresh clones of 873247b, 98121d7 (from an empty build folder) and 21bc214 | Engine R2 and R3 (`make signoff-tile`), Tile R6, Tile R7, Tile R8 |
 | SLVT share | at most 32% | 1.61% of 753,377 cells flat (engine and 16 tiles), with the final stage's 72 swaps; Engine R6 1.47% | Engine R7, `make checks` in `make signoff` |
 | Engine outline | 2:1 | 768.96 x 384.48 um | Engine P1 |
 | Channels between tiles | at most 12 um | 9.94 to 10.37 um | Engine R7, `make checks` |
@@ -147,7 +150,7 @@ unchanged:
 | Engine DRC, LVS | clean | both pass: DRC 0 violations in 258 rules on the 601 of 3,003 windows that sign-off samples (58 minutes), LVS 0 shorts and 0 of 61,714 nets open | Engine R7 sign-off |
 | Scan flush, final netlists | no bit lost | all 4 tile chains and 17 engine chains | Engine R7 and Tile R8 (`make scan-tile`, `make scan-engine` in `make signoff`) |
 | Four-state run, final netlists | no unknown control output | both pass: engine 363 samples, tile 155 samples | Engine R7 and Tile R8, in `make signoff` |
-| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, run alone with `--record`; power 383.0 mW. Inside `make signoff` it had been killed by the OOM handler. Engine R6: SIGNOFF OPEN, 28 pass, electrical and record open | Engine R7 sign-off (commit 98121d7's checkout, build folder of af09de5) |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, run alone with `--record`; power 383.0 mW. Inside `make signoff` at 21bc214: SIGNOFF PASS, 30 checks (record among them). Inside `make signoff` at 873247b it had been killed by the OOM handler, and at 98121d7 it failed levels and record from the step order. Engine R6: SIGNOFF OPEN, 28 pass, electrical and record open | Engine R7 sign-off (commit 98121d7's checkout, build folder of af09de5); `make signoff` at 21bc214 |
 
 Closed: the RTL of every unit, the reference model with its vectors, the sign-off bench, coverage
 and mutants (again on the RTL of d633932), the tile's constraints in both modes, and the tile:
@@ -164,10 +167,10 @@ script and routes it again without losing the unchanged nets' routes, and the fi
 thresholds where that changes no wire. `make views` wrote both levels' hand-off views from Engine
 R7 and Tile R8.
 
-Open: the engine's verdict inside `make signoff`. The `make signoff` from an empty build folder
-built both levels to GDS, passed the tile's sign-off and every own check, and failed the engine's
-levels and record checks from the order of its steps (above); the order is mended in commit
-6610831, but no `make signoff` and no full engine sign-off of that build folder has run since.
+Open: no `make signoff` has yet both started from an empty build folder and run its steps in the
+order of commit 6610831. The from-empty run (98121d7) built both levels to GDS and failed only the
+engine's levels and record checks, from the old order; the run with the new order (21bc214) passed
+every step on the build folder that the from-empty run wrote, without rebuilding a stage.
 `signoff/pending` is empty. Sign-off accepts only one list of open
 items, so the bench's items would stand in `signoff/pending` too, and `tb/pending` is not kept.
 
