@@ -265,3 +265,12 @@ with 5% OCV and 30 ps of setup uncertainty. Each run has a record of its own in 
      - 0
      - tile SIGNOFF PASS, 27 checks; engine SIGNOFF PASS, 30 checks (DRC, LVS, levels and record among them)
      - 1 h 39 min, every step passed; every own check passes; record in engine-r7-make-signoff.rst
+   * - Engine R7 and Tile R8, from empty again
+     - 21bc214
+     - one ``make signoff`` from an empty build folder in a fresh clone, with the step order of 6610831
+     - +20.8 (sign-off)
+     - 0
+     - +14.0 (FF)
+     - 0
+     - router 0; final netlists and DEF equal to the first from-empty run; tile SIGNOFF PASS, 27 checks; engine SIGNOFF PASS, 30 checks
+     - 6 h 9 min, every step passed; every own check passes; record in engine-r7-release2.rst

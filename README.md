@@ -47,12 +47,17 @@ order, one `make signoff` in a fresh clone of 21bc214, on the build folder that 
 had written (every stamp matched, so no stage was rebuilt), ended with every step passed in 1 h 39
 min (record `runs/engine-r7-make-signoff.rst`): SIGNOFF PASS at the tile (27 checks) and at the
 engine (30 checks, DRC, LVS, levels and record among them), and every own check passes.
+A second `make signoff` from an empty build folder, in another fresh clone of 21bc214, ran with
+the new order from 19:07 to 01:16 (6 h 9 min, record `runs/engine-r7-release2.rst`) as one command:
+both levels from their sources to GDS, with the same final netlists and DEF files as the first,
+then SIGNOFF PASS at the tile (27 checks) and at the engine (30 checks), and every own check
+passing with the same figures; it ended with every step passed.
 Each figure below names the run that made it, and `runs/index.rst` gives that run's commit.
 The figures of Engine R7 and Tile R8 come from the build folder written by commits af09de5 (the
 engine's stages) and 6a442ce (the tile's clock tree stage on), from `make signoff` in a fresh
 clone of commit 873247b, and from the engine's full sign-off run with `--record` at 98121d7; the
-`make signoff` from an empty build folder (98121d7) and the `make signoff` at 21bc214 gave the
-same figures.
+`make signoff` from an empty build folder (98121d7), the `make signoff` at 21bc214 and the second
+from-empty `make signoff` (21bc214) gave the same figures.
 
 Engine R7 (record `runs/engine-r7.rst`) is the layout of the current RTL (see RTL freeze below)
 with Tile R8 (record `runs/tile-r8-route.rst`). Tile R8 is Tile R7's placement taken from the
@@ -134,7 +139,7 @@ unchanged:
 | Tile power, workload at TT | reported | 17.53 mW (Tile R8); 17.63 mW in Tile R7, 17.52 mW in Tile R5 | Tile R8 sign-off |
 | Tile DRC, LVS | clean | clean | Tile R5 sign-off |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | Tile R5 |
-| Tile sign-off in the later runs | SIGNOFF PASS | SIGNOFF PASS, 26 checks (Engine R2) and 27 checks (Engine R3); Tile R6 on the RTL of d633932: 27 checks, and again in Engine R5's build folder; Tile R7: 27 checks, twice in Engine R6's build folder (the second inside `make signoff`); Tile R8: 27 checks (`make signoff-tile`'s command in the checkout), and again inside `make signoff` in fresh clones of 873247b, 98121d7 (from an empty build folder) and 21bc214 | Engine R2 and R3 (`make signoff-tile`), Tile R6, Tile R7, Tile R8 |
+| Tile sign-off in the later runs | SIGNOFF PASS | SIGNOFF PASS, 26 checks (Engine R2) and 27 checks (Engine R3); Tile R6 on the RTL of d633932: 27 checks, and again in Engine R5's build folder; Tile R7: 27 checks, twice in Engine R6's build folder (the second inside `make signoff`); Tile R8: 27 checks (`make signoff-tile`'s command in the checkout), and again inside `make signoff` in fresh clones of 873247b, 98121d7 (from an empty build folder) and 21bc214 (twice, once from an empty build folder) | Engine R2 and R3 (`make signoff-tile`), Tile R6, Tile R7, Tile R8 |
 | SLVT share | at most 32% | 1.61% of 753,377 cells flat (engine and 16 tiles), with the final stage's 72 swaps; Engine R6 1.47% | Engine R7, `make checks` in `make signoff` |
 | Engine outline | 2:1 | 768.96 x 384.48 um | Engine P1 |
 | Channels between tiles | at most 12 um | 9.94 to 10.37 um | Engine R7, `make checks` |
@@ -150,7 +155,7 @@ unchanged:
 | Engine DRC, LVS | clean | both pass: DRC 0 violations in 258 rules on the 601 of 3,003 windows that sign-off samples (58 minutes), LVS 0 shorts and 0 of 61,714 nets open | Engine R7 sign-off |
 | Scan flush, final netlists | no bit lost | all 4 tile chains and 17 engine chains | Engine R7 and Tile R8 (`make scan-tile`, `make scan-engine` in `make signoff`) |
 | Four-state run, final netlists | no unknown control output | both pass: engine 363 samples, tile 155 samples | Engine R7 and Tile R8, in `make signoff` |
-| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, run alone with `--record`; power 383.0 mW. Inside `make signoff` at 21bc214: SIGNOFF PASS, 30 checks (record among them). Inside `make signoff` at 873247b it had been killed by the OOM handler, and at 98121d7 it failed levels and record from the step order. Engine R6: SIGNOFF OPEN, 28 pass, electrical and record open | Engine R7 sign-off (commit 98121d7's checkout, build folder of af09de5); `make signoff` at 21bc214 |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, run alone with `--record`; power 383.0 mW. Inside `make signoff` at 21bc214: SIGNOFF PASS, 30 checks (record among them), on the cached build folder and again from an empty one. Inside `make signoff` at 873247b it had been killed by the OOM handler, and at 98121d7 it failed levels and record from the step order. Engine R6: SIGNOFF OPEN, 28 pass, electrical and record open | Engine R7 sign-off (commit 98121d7's checkout, build folder of af09de5); `make signoff` at 21bc214 |
 
 Closed: the RTL of every unit, the reference model with its vectors, the sign-off bench, coverage
 and mutants (again on the RTL of d633932), the tile's constraints in both modes, and the tile:
@@ -167,10 +172,9 @@ script and routes it again without losing the unchanged nets' routes, and the fi
 thresholds where that changes no wire. `make views` wrote both levels' hand-off views from Engine
 R7 and Tile R8.
 
-Open: no `make signoff` has yet both started from an empty build folder and run its steps in the
-order of commit 6610831. The from-empty run (98121d7) built both levels to GDS and failed only the
-engine's levels and record checks, from the old order; the run with the new order (21bc214) passed
-every step on the build folder that the from-empty run wrote, without rebuilding a stage.
+Open: nothing that sign-off or an own check judges. The plan figures that are not met are written
+below and in the targets table: the SRAM clock pins come 83.0 ps ahead of the mean flop where the
+plan asks for about 50, and the H-tree is at minimum width, mostly on M6.
 `signoff/pending` is empty. Sign-off accepts only one list of open
 items, so the bench's items would stand in `signoff/pending` too, and `tb/pending` is not kept.
 
@@ -197,7 +201,7 @@ SIGNOFF PASS from `signoff` counts as signed off.
 | Command | What it does |
 |---|---|
 | `make ci` | The CI test (`.ci/run` calls it): the model's tests, the unit benches, the four-state reset run, sign-off's lock, design, bench, coverage and mutant checks at both levels, the tile flow through detailed placement, the floorplan and placed-database checks, and `signoff --early` on the placed tile and the engine's synthesized netlist. It took 32 minutes on a clean clone of commit 3cf078b, before the coverage check (about 2 minutes more) joined it. |
-| `make signoff` | Both levels to GDS from the sources, then the sign-off command and the own checks. The tile's sign-off runs beside the engine's build, then the engine's sign-off alone (its power and levels checks read the tile's own sign-off run, so that run has to end first), then the own checks (three jobs): the scan shift and four-state runs on both final netlists, the tile's clock tree and routed-floorplan checks, and `make checks`. Every step runs, and the target fails at the end if any of them failed. The tile's stages run on six pinned threads and the engine's on twelve. From an empty build folder (fresh clone of 98121d7, record `runs/engine-r7-release.rst`) the tile took 67 minutes to its views and the engine 3 h 5 min from synthesis to GDS (26 minutes of global route, 56 minutes of detailed route, 75 minutes of ECO stage); the engine's sign-off takes about an hour and the own checks about half an hour. Run it alone on this machine: the engine's sign-off holds up to 17 GB, and the OOM handler killed it beside other large jobs twice (Engine R6 beside the own checks and `make views`, Engine R7 beside the tile's sign-off and three flat timing runs). |
+| `make signoff` | Both levels to GDS from the sources, then the sign-off command and the own checks. The tile's sign-off runs beside the engine's build, then the engine's sign-off alone (its power and levels checks read the tile's own sign-off run, so that run has to end first), then the own checks (three jobs): the scan shift and four-state runs on both final netlists, the tile's clock tree and routed-floorplan checks, and `make checks`. Every step runs, and the target fails at the end if any of them failed. The tile's stages run on six pinned threads and the engine's on twelve. From an empty build folder with this order (fresh clone of 21bc214, record `runs/engine-r7-release2.rst`) it took 6 h 9 min: the tile 71 minutes to its views, the engine 3 h 21 min from synthesis to GDS (24 minutes of global route, 54 of detailed route, 92 of ECO stage), the engine's sign-off about an hour and the own checks about a quarter of an hour. The first from-empty run (98121d7, record `runs/engine-r7-release.rst`) took 5 h 30 min in the old order. Run it alone on this machine: the engine's sign-off holds up to 17 GB, and the OOM handler killed it beside other large jobs twice (Engine R6 beside the own checks and `make views`, Engine R7 beside the tile's sign-off and three flat timing runs). |
 | `make views` | The hand-off views of both levels in `build/views`: GDS, LEF, SS, TT and FF Liberty (each written in a session of its own corner), netlist, SPEF and SDC |
 | `make checks` | Flat timing across the hierarchy (setup at SS and hold at FF, functional and shift modes), flat clock insertion and skew, SLVT share, channel widths, tile utilization at the floorplan and sliced flops on the routed tile; `make checks-tests` runs each on a bad input |
 | `make tile-final`, `make engine-final` | Each level to GDS; a stage reruns only when the content of its inputs changed |
