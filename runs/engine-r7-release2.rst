@@ -50,7 +50,7 @@ Stages
    * - engine: final stage, GDS
      - 23:39
      - 14 minutes
-   * - engine: sign-off (eight jobs)
+   * - engine: sign-off (eight jobs, DRC 4,418 s)
      - 00:53
      - 1 h 14 min
    * - own checks (three jobs)

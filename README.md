@@ -201,7 +201,7 @@ SIGNOFF PASS from `signoff` counts as signed off.
 | Command | What it does |
 |---|---|
 | `make ci` | The CI test (`.ci/run` calls it): the model's tests, the unit benches, the four-state reset run, sign-off's lock, design, bench, coverage and mutant checks at both levels, the tile flow through detailed placement, the floorplan and placed-database checks, and `signoff --early` on the placed tile and the engine's synthesized netlist. It took 32 minutes on a clean clone of commit 3cf078b, before the coverage check (about 2 minutes more) joined it. |
-| `make signoff` | Both levels to GDS from the sources, then the sign-off command and the own checks. The tile's sign-off runs beside the engine's build, then the engine's sign-off alone (its power and levels checks read the tile's own sign-off run, so that run has to end first), then the own checks (three jobs): the scan shift and four-state runs on both final netlists, the tile's clock tree and routed-floorplan checks, and `make checks`. Every step runs, and the target fails at the end if any of them failed. The tile's stages run on six pinned threads and the engine's on twelve. From an empty build folder with this order (fresh clone of 21bc214, record `runs/engine-r7-release2.rst`) it took 6 h 9 min: the tile 71 minutes to its views, the engine 3 h 21 min from synthesis to GDS (24 minutes of global route, 54 of detailed route, 92 of ECO stage), the engine's sign-off about an hour and the own checks about a quarter of an hour. The first from-empty run (98121d7, record `runs/engine-r7-release.rst`) took 5 h 30 min in the old order. Run it alone on this machine: the engine's sign-off holds up to 17 GB, and the OOM handler killed it beside other large jobs twice (Engine R6 beside the own checks and `make views`, Engine R7 beside the tile's sign-off and three flat timing runs). |
+| `make signoff` | Both levels to GDS from the sources, then the sign-off command and the own checks. The tile's sign-off runs beside the engine's build, then the engine's sign-off alone (its power and levels checks read the tile's own sign-off run, so that run has to end first), then the own checks (three jobs): the scan shift and four-state runs on both final netlists, the tile's clock tree and routed-floorplan checks, and `make checks`. Every step runs, and the target fails at the end if any of them failed. The tile's stages run on six pinned threads and the engine's on twelve. From an empty build folder with this order (fresh clone of 21bc214, record `runs/engine-r7-release2.rst`) it took 6 h 9 min: the tile 71 minutes to its views, the engine 3 h 21 min from synthesis to GDS (24 minutes of global route, 54 of detailed route, 92 of ECO stage), the engine's sign-off 1 h 14 min and the own checks 23 minutes. The first from-empty run (98121d7, record `runs/engine-r7-release.rst`) took 5 h 30 min in the old order. Run it alone on this machine: the engine's sign-off holds up to 17 GB, and the OOM handler killed it beside other large jobs twice (Engine R6 beside the own checks and `make views`, Engine R7 beside the tile's sign-off and three flat timing runs). |
 | `make views` | The hand-off views of both levels in `build/views`: GDS, LEF, SS, TT and FF Liberty (each written in a session of its own corner), netlist, SPEF and SDC |
 | `make checks` | Flat timing across the hierarchy (setup at SS and hold at FF, functional and shift modes), flat clock insertion and skew, SLVT share, channel widths, tile utilization at the floorplan and sliced flops on the routed tile; `make checks-tests` runs each on a bad input |
 | `make tile-final`, `make engine-final` | Each level to GDS; a stage reruns only when the content of its inputs changed |
