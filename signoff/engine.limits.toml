@@ -87,3 +87,8 @@ load_ff = 10
 figure = "layer_bound_ratio"
 value = "bench_cycles * bench_input_channels / 240000"
 max = 1.0
+
+# outline at RTL freeze: 768.96 x 384.48 um, a 2:1 rectangle
+[[goal]]
+figure = "die_area_um2"
+max = 295650

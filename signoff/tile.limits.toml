@@ -25,3 +25,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze: 85.104 x 118.26 um, 58% of the core at the floorplan
+[[goal]]
+figure = "die_area_um2"
+max = 10065
