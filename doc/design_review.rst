@@ -69,7 +69,9 @@ First review
        the tile's timing view.
      - Flat skew and insertion script across both levels; flat hold at FF
    * - 8
-     - One feed point per bump reads 2.7% of drop at the engine, against its share of 2.5%.
+     - One feed point per bump reads 2.7% of drop at the engine, against its share of 2.5%. The
+       figure is an estimate, since the SRAMs, which have only a typical Liberty, count at 4 mW
+       each.
      - Serious
      - Feed points along the M9 straps under each 16 um pad, and the 3% shared as 0.5% in the
        tile and 2.5% in the engine.
@@ -96,7 +98,8 @@ First review
      - Flat insertion script
    * - 12
      - Each of the 2,926 SRAM inputs needs about 50 ps of hold at every corner, about 14,600
-       buffers.
+       buffers. Both figures are estimates, since the SRAM's hold constraint comes from its
+       typical-only Liberty.
      - Minor
      - The SRAM clock pins hang about 50 ps ahead of the registers that drive them.
      - The top's cell count after hold repair, in its run record

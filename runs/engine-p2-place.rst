@@ -22,7 +22,7 @@ clocks, on the SS Liberty of the cells, the typical SRAM view and the tile's slo
      - Engine P2 (detailed placement)
    * - Setup WNS at SS
      - -69.8 ps
-     - +4.8 ps
+     - +4.8 ps (estimate)
    * - TNS
      - -1,009 ps
      - 0

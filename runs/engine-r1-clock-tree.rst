@@ -76,7 +76,9 @@ arrival). Global routing then had no overflow, with at most 23% of any layer's r
 Its repair took setup from -178.3 ps to -11.7 ps (three endpoints, TNS -24.5 ps, the worst on
 ``u_weight_root.wt_data[6]``) and left hold at +20 ps with 328 more buffers. The design area was
 199,904 um2 (68% of the core, tiles and SRAMs included). Global routing took 11 minutes, most of
-it in extra iterations that removed an early overflow.
+it in extra iterations that removed an early overflow. The -11.7 ps is an estimate if its path
+starts at an SRAM, because the SRAM has only a typical Liberty with a 10% derate, but the record
+names only the endpoint.
 
 Detailed routing on six threads took 108 minutes. It went through 19,850, 2,636, 1,812, 68, 10
 and 7 violations in its first six iterations and ended at its last iteration with three, all on
@@ -132,8 +134,9 @@ The final stage (fill, extraction, reports, drop analysis) and the GDS merge wit
 ran at the end of the session and wrote ``6_final.odb``, ``6_final.spef`` and ``6_final.gds``. The
 flow's own drop analysis at SS read 4.66% on VDD and 4.97% on VSS (29.3 mV worst on VDD, 97 mW in
 the top), against 2.5% for the engine; sign-off's analysis with the bump feed points has not run
-on it yet. A whole ``signoff run`` of the engine was started on this GDS and did not finish within
-the session.
+on it yet. These drop and power figures count the SRAMs at their typical-only Liberty's power, so
+they are estimates. A whole ``signoff run`` of the engine was started on this GDS and did not
+finish within the session.
 
 When the session ended, that run had given these verdicts (the failing ones only on pending rows
 written before the run, which are now removed, and on the unread inputs):

@@ -13,7 +13,9 @@ placement, grid, macros, parasitics, power, IR drop (with the 1,240 VDD and 1,05
 LVS, gatesim, corners, sdc, constrained, exceptions and goals (antenna does not apply to the kit).
 The flow's own drop analysis had read 4.66% on VDD with its own feed points. Sign-off's, fed at
 the bumps, read 1.18% on VDD and 1.21% on VSS (8.48 mV worst) and passed against 2.5%. Power on
-the workload came to 382.85 mW, each tile counted at its own 17.52 mW.
+the workload came to 382.85 mW, each tile counted at its own 17.52 mW. These drop and power
+figures are estimates, since they count the SRAMs at their typical-only Liberty's power (plus
+4 mW a macro in sign-off's).
 
 What failed in substance:
 
@@ -35,9 +37,12 @@ What failed in substance:
 
 The setup misses all end on SRAM write data. The SRAMs' clocks arrive 45 to 80 ps ahead of the
 registers that drive them, as planned for the read path, and the extracted wires cost the write
-path a further 80 ps that the estimate at global routing did not show (-11.7 ps there). The slew
-misses are nets that the estimate also got wrong. The routing and DRC misses are one spot, where
-the wide trunk wire meets a small repeater that the tree builder's net repair had put on the trunk.
+path a further 80 ps that the estimate at global routing did not show (-11.7 ps there). These
+slacks (-90.2 ps at worst) and the 80 ps are estimates, since the SRAM's setup time comes from its
+typical-only Liberty. The -11.7 ps is an estimate only if its path starts at an SRAM, which its
+record does not show. The slew misses are nets that the estimate also got wrong. The routing and
+DRC misses are one spot, where the wide trunk wire meets a small repeater that the tree builder's
+net repair had put on the trunk.
 
 The equivalence with the synthesized netlist holds for every register and output. Its only miss
 is the tiles' scan inputs, which the stitching wires into the chains and which the check compares

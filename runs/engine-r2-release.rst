@@ -152,12 +152,13 @@ first failure, so they were run again with ``make -k``, and the Makefile now pas
      - 436.5 to 509.2 ps
      - 445.2 to 503.6 ps
    * - setup, worst
-     - -90.2 ps
+     - -90.2 ps (estimate)
      - -83.8 ps
    * - pins over the slew limit
      - 281
      - 99
 
-The clock figures barely moved: taking the repeaters off the trunk traded their delay for the
-wide wire's, and the spread that counts is that of the top's own registers (143 ps), whose leaf
-trees we balance only in their mean.
+Engine R1's worst setup path ends at an SRAM's write data and rests on the SRAM's typical-only
+Liberty, so it is an estimate. The clock figures barely moved: taking the repeaters off the trunk
+traded their delay for the wide wire's, and the spread that counts is that of the top's own
+registers (143 ps), whose leaf trees we balance only in their mean.

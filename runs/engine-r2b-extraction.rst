@@ -37,14 +37,15 @@ Engine R2).
      - pass
    * - ir
      - error (trunk buffers' current not countable)
-     - pass: 1.19% on VDD, 1.23% on VSS at the bump points (limit 2.5%)
+     - pass: 1.19% on VDD, 1.23% on VSS at the bump points (limit 2.5%), estimate
    * - drc
      - 41,826 V1.M2.EN.2, 2,694 M3.S.6, 445 M2.S.6 and a few more
      - pass (601 of 3,003 windows, as in every engine run; 76 minutes on six jobs)
 
-Each of the five checks also failed its item ``pending/*``, since the open rows of Engine R2 were
-still listed, and nothing else. The database written by the fill stage shrank from 235 MB to 213 MB
-and the GDS grew from 164 MB to 171 MB.
+The IR drop counts the SRAMs at their typical-only Liberty's power plus 4 mW a macro, so it is an
+estimate. Each of the five checks also failed its item ``pending/*``, since the open rows of Engine
+R2 were still listed, and nothing else. The database written by the fill stage shrank from 235 MB to
+213 MB and the GDS grew from 164 MB to 171 MB.
 
 ECO repairs on the extracted layout
 -----------------------------------

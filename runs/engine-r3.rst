@@ -68,6 +68,8 @@ The sign-off steps of ``make signoff`` ran on the final layout: the tile's sign-
 27 checks), the engine's on ten jobs, and the own checks. The engine's run ends in SIGNOFF OPEN after 60 minutes: 24 checks pass, and gatesim, rtl, slack,
 clocks, electrical and record fail only on items of the open list.
 Against Engine R2, the routing rule check, LVS, grid and IR now pass, as they did on Engine R2b.
+The IR drop (1.19% VDD, 1.23% VSS) counts the SRAMs at their typical-only Liberty's power plus
+4 mW a macro, so it is an estimate.
 
 .. code-block:: text
 

@@ -5,6 +5,8 @@ Engine R4 is the layout of the RTL of commit d633932 (the sequencer's size regis
 README's RTL freeze), built from synthesis against Tile R6 on six threads. Synthesis to the global
 route ran with the scripts of commit d633932, the detailed route with the same scripts, and the
 ECO stage with those of commit 18c6255, which is the first to run the stage's repairs by default.
+Setup slacks whose worst path starts or ends at an SRAM and the IR drop rest on the SRAM's
+typical-only Liberty with its 10% derate and on 4 mW a macro, so they are estimates.
 
 Stages
 ------
@@ -24,23 +26,23 @@ Stages
    * - global route and repair
      - 41 minutes
      - 0 overflow; setup -202.9 ps before repair_timing, -15.3 ps after its setup pass and
-       -119.7 ps after its 392 hold buffers (TNS -572.8 ps)
+       -119.7 ps (estimate) after its 392 hold buffers (TNS -572.8 ps)
    * - detailed route
      - 2 h 4 min, 19.0 GB
      - 0 violations after eight passes (12,890, 2,127, 1,511, 67, 3, 1, 1, 0)
    * - ECO stage: extraction, repairs, second route
      - 1 h 29 min, 24.9 GB
      - extracted setup -52.1 ps and hold -29.9 ps before the repairs; after the second route
-       -36.6 ps (57 endpoints) and -1.8 ps (3), 22 pins over the slew limit at SS
+       -36.6 ps (57 endpoints, estimate) and -1.8 ps (3), 22 pins over the slew limit at SS
    * - final stage and GDS
      - 12 minutes
-     - final report setup -36.6 ps at SS (TNS -581.0 ps)
+     - final report setup -36.6 ps at SS (estimate, TNS -581.0 ps)
 
 Why the global route read worse than Engine R3's
 ------------------------------------------------
 
 Engine R3 read +0.2 ps after the global route's setup repair; Engine R4 -119.7 ps. Its worst path
-ends at an SRAM's write data, and the last net of it shows the cause:
+ends at an SRAM's write data, so the figure is an estimate, and the last net of it shows the cause:
 
 .. code-block:: text
 
@@ -112,7 +114,8 @@ setup misses are of two kinds: the input stream's write data to SRAM b2, driven 
 eight placement buffers from the quarter's pack registers (worst ``u_input_stream.g_pack[3].value[14]``
 to ``u_sram_b2.u_macro/wd_in[206]``, 100 to 128 ps a stage), and SRAM read data into
 ``u_weight_root.wt_data`` (up to -27.6 ps). Both are long nets of Engine R4's placement that the
-first global route had put partly on M2 and M4.
+first global route had put partly on M2 and M4. Both kinds end or start at an SRAM, so the -36.6 ps
+and the -27.6 ps are estimates.
 
 In Engine R3f, where every net got a fresh global route, the same stage read -235.4 ps after its
 second route; keeping the unchanged nets' guides is what kept the loss to 47 ps here.
@@ -132,7 +135,7 @@ was killed for memory (see below) and is not counted. Against Engine R3:
      - Engine R4
    * - setup at SS
      - -93.7 ps (88 endpoints)
-     - -36.6 ps (57), functional mode; shift passes
+     - -36.6 ps (57, estimate), functional mode; shift passes
    * - hold
      - -17.0 ps at FF (56), -2.2 ps at TT (1)
      - passes at every corner in both modes
@@ -152,8 +155,8 @@ was killed for memory (see below) and is not counted. Against Engine R3:
      - synthesized netlist fails from seed1 and seed2
      - pass
    * - IR drop at the bump points
-     - 1.19% VDD, 1.23% VSS
-     - 1.21% VDD, 1.15% VSS
+     - 1.19% VDD, 1.23% VSS (estimate)
+     - 1.21% VDD, 1.15% VSS (estimate)
    * - LVS, grid, routing rule check, mutants
      - pass
      - pass
@@ -177,14 +180,14 @@ Engine R4's route in a test session up to the detailed route, which the test sto
 repeated, 391 cells added or resized, 790 nets changed (290 new), 578,269 guides of 61,324 nets
 restored. No layout has been built with it yet.
 
-The own checks (``make checks`` and the scan and four-state runs) on the same layout: flat setup
-at SS -36.6 ps in functional mode (57 endpoints), flat hold at FF +2.9 ps in both modes, shift
-setup +294.1 ps; flat clock at SS 677.0 ps insertion and 154.5 ps skew (both missed), 52.9 ps
+The own checks (``make checks`` and the scan and four-state runs) on the same layout: flat setup at
+SS -36.6 ps in functional mode (57 endpoints, estimate), flat hold at FF +2.9 ps in both modes,
+shift setup +294.1 ps; flat clock at SS 677.0 ps insertion and 154.5 ps skew (both missed), 52.9 ps
 within a tile, at FF 534.0 ps, 121.0 ps (missed) and 44.6 ps; the tiles' mean arrivals run from
-609.6 ps to 652.4 ps, the odd-numbered tiles 21 to 32 ps after their even neighbours, and the
-latest flop is tile_wt_data[78]; SLVT 1.65% of 754,033 cells; channels 9.936 to 10.368 um; 0 of
-2,952 sliced flops outside their column; scan flush passes on all 4 tile and 17 engine chains;
-the four-state run passes on the engine (363 samples) and fails on the tile as before (1 of 155).
+609.6 ps to 652.4 ps, the odd-numbered tiles 21 to 32 ps after their even neighbours, and the latest
+flop is tile_wt_data[78]; SLVT 1.65% of 754,033 cells; channels 9.936 to 10.368 um; 0 of 2,952
+sliced flops outside their column; scan flush passes on all 4 tile and 17 engine chains; the
+four-state run passes on the engine (363 samples) and fails on the tile as before (1 of 155).
 ``make views`` wrote both levels' hand-off views from Engine R4 and Tile R6.
 
 Engine R5: resistance-aware global route
@@ -199,10 +202,10 @@ R4's needed 392:
 
 .. code-block:: text
 
-                         Engine R4     Engine R5
-   setup after repair    -119.7 ps     +3.7 ps (TNS 0)
-   hold buffers          392           93
-   design area           200,069 um2   199,982 um2
+                         Engine R4              Engine R5
+   setup after repair    -119.7 ps (estimate)   +3.7 ps (TNS 0)
+   hold buffers          392                    93
+   design area           200,069 um2            199,982 um2
 
 Engine R5's detailed route was started beside Engine R4's sign-off and own checks and was killed
 by the kernel's out-of-memory handler 22 minutes in, together with a process of Engine R4's

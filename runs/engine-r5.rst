@@ -5,7 +5,10 @@ Engine R5 is Engine R4's clock tree database (the RTL of commit d633932, the sam
 placement and tree) taken through the global route stage with resistance-aware layer assignment
 (commit c77dec9), the detailed route, and the ECO stage of commit 7b91c66, whose repairs keep wider
 margins for the second route. The global route is recorded with Engine R4 (``engine-r4.rst``): it
-read +3.7 ps after its repair, with 93 hold buffers, where Engine R4 read -119.7 ps with 392.
+read +3.7 ps after its repair, with 93 hold buffers, where Engine R4 read -119.7 ps (estimate) with
+392. Setup slacks whose worst path starts or ends at an SRAM, the SRAM power, the engine's power and
+the IR drop rest on the SRAM's typical-only Liberty with its 10% derate and on 4 mW a macro, so they
+are estimates.
 
 Stages
 ------
@@ -64,14 +67,15 @@ extraction the stage read:
    (worst place19254/A and place19255/A at 457 ps against 320)
 
 Of the 3 setup misses, two end in ``u_act_root.bc_data`` (-43.3 ps and -8.1 ps) and one in
-``u_weight_root.wt_data[126]`` (-3.3 ps). The worst starts at ``u_act_root.read_bank``, whose
-clock arrives at 606.5 ps, and ends at ``bc_data[26]``, whose clock arrives at 505.6 ps, so
-101 ps of the top's clock skew (72 ps after pessimism removal) is spent on it. The path's data
-takes 915.7 ps, with one placement buffer driving 65 loads (119.9 ps) and a long wire into
-``_64993_`` (153.7 ps). After the repairs every endpoint stood at +41.7 ps or better on their
-estimate, so the second route cost this path at least 85 ps and the other two at least 45 ps; the
-wider margins did not hold them. Where the loss comes from (the clock skew, the new wires of the
-changed nets, or the unchanged nets' new detailed routes) has not been traced.
+``u_weight_root.wt_data[126]`` (-3.3 ps, an estimate if its path starts at an SRAM, which the record
+does not show). The worst starts at ``u_act_root.read_bank``, whose clock arrives at 606.5 ps, and
+ends at ``bc_data[26]``, whose clock arrives at 505.6 ps, so 101 ps of the top's clock skew (72 ps
+after pessimism removal) is spent on it. The path's data takes 915.7 ps, with one placement buffer
+driving 65 loads (119.9 ps) and a long wire into ``_64993_`` (153.7 ps). After the repairs every
+endpoint stood at +41.7 ps or better on their estimate, so the second route cost this path at least
+85 ps and the other two at least 45 ps; the wider margins did not hold them. Where the loss comes
+from (the clock skew, the new wires of the changed nets, or the unchanged nets' new detailed routes)
+has not been traced.
 
 The two pins over the slew limit by most, ``place19254/A`` and ``place19255/A`` (457 ps at SS),
 are placement buffers 103 um east of their driver, an INVx3 on
@@ -96,7 +100,7 @@ this build's folder. Both were run again afterwards (below). Against Engine R4:
      - Engine R4
      - Engine R5
    * - setup at SS
-     - -36.6 ps (57 endpoints), TNS -581.0 ps
+     - -36.6 ps (57 endpoints, estimate), TNS -581.0 ps
      - -43.3 ps (3), TNS -54.7 ps; shift passes
    * - hold
      - passes at every corner in both modes
@@ -108,11 +112,11 @@ this build's folder. Both were run again afterwards (below). Against Engine R4:
      - 129.7 ps at 17 pins
      - passes
    * - IR drop at the bump points
-     - 1.21% VDD, 1.15% VSS
-     - 1.18% VDD, 1.09% VSS (run again after the tile's run; 1.17% and 1.08% without it)
+     - 1.21% VDD, 1.15% VSS (estimate)
+     - 1.18% VDD, 1.09% VSS (run again after the tile's run; 1.17% and 1.08% without it), estimates
    * - power (sign-off's workload, TT)
-     - 383.68 mW
-     - 383.11 mW (run again after the tile's run; 102.78 mW without it)
+     - 383.68 mW (estimate)
+     - 383.11 mW (run again after the tile's run; 102.78 mW without it), estimates
    * - RTL comparison, gate-level runs, LVS, grid, routing rule check, mutants
      - pass
      - pass
@@ -131,14 +135,15 @@ this build's folder. Both were run again afterwards (below). Against Engine R4:
 
 The full run's power figure is not comparable: with no tile run in the build's folder, sign-off
 counted the tiles at their Liberty power only (macro power 75.80 mW against Engine R4's 356.19 mW,
-where each tile counted with its own run's 17.52 mW).
+where each tile counted with its own run's 17.52 mW). Both figures include the SRAMs and are
+estimates.
 
 Afterwards the tile's sign-off ran in the same build folder (``signoff run signoff/tile.toml``,
 four jobs, 30 minutes) on Tile R6's final database: SIGNOFF PASS, 27 checks. The engine's checks
 were then run alone, each with its own output folder: clocks passed (16 of 16 items) with the open
 item removed, and levels, power and ir passed, with power 383.11 mW and IR drop 1.18% VDD and 1.09%
-VSS, each tile counted at its own run's 17.52 mW. The full run was not repeated, so no single
-engine run shows all of these together.
+VSS (estimates), each tile counted at its own run's 17.52 mW. The full run was not repeated, so no
+single engine run shows all of these together.
 
 The same clock tree as Engine R4 came 37 ps earlier at the latest flop, since the resistance-aware
 global route moved clock nets up too. The tiles' mean arrivals run from 585.9 ps (tile 2) to

@@ -9,6 +9,10 @@ an empty folder up to the engine's clock tree stage; ``make signoff`` in the pro
 and its final stage ran with the threshold swaps of commit 3c5b43a (below). Six threads in the
 flow's stages, ten in the ECO stage.
 
+The power and IR drop of the sign-off rest on the SRAM's typical-only Liberty and on 4 mW a macro,
+so they are estimates. The final setup slack of +8.9 ps is an estimate if its worst path starts or
+ends at an SRAM, and no record names that path.
+
 Stages
 ------
 
@@ -35,7 +39,8 @@ Stages
        (9 endpoints) and +18.4 ps after the second route, 26 pins over the slew limit at SS
    * - final stage with the threshold swaps, GDS
      - 11 minutes
-     - 161 cells swapped; final report setup +8.9 ps at SS, TNS 0, no pin over the slew limit
+     - 161 cells swapped; final report setup +8.9 ps at SS (estimate if its worst path starts or
+       ends at an SRAM, the record names no path), TNS 0, no pin over the slew limit
 
 ECO stage
 ---------
@@ -125,12 +130,13 @@ the second), then the drivers of 3 of the 26 pins over the slew limit:
    engine_vt_swap: after the swaps       setup +8.9 ps, hold +18.4 ps, TNS 0
    engine_vt_swap: 24 pins over the slew limit after the swaps
 
-The final report, on its own extraction of the final database, read setup +8.9 ps, TNS 0, and no
-pin over the slew limit (least slew slack +2.0 ps); it reads the extraction for one corner. A first
-version of the script (commit 3c5b43a) ran on the same database in this run's earlier final stage
-and stopped at -6.2 ps, since the only LVT cell left on the last path was its launch register
-``u_act_root.read_bank``, a scan flop, which that version left out with every cell in the flow's
-exclusion list; that stage was stopped before sign-off and run again.
+The final report, on its own extraction of the final database, read setup +8.9 ps (estimate if its
+path starts or ends at an SRAM, which is not recorded), TNS 0, and no pin over the slew limit (least
+slew slack +2.0 ps); it reads the extraction for one corner. A first version of the script (commit
+3c5b43a) ran on the same database in this run's earlier final stage and stopped at -6.2 ps, since
+the only LVT cell left on the last path was its launch register ``u_act_root.read_bank``, a scan
+flop, which that version left out with every cell in the flow's exclusion list; that stage was
+stopped before sign-off and run again.
 
 With the minimum-width rule, the clock trunk and H-tree (the 10 nets under the ``clock_trunk``
 rule) are routed on M6 (1,888 um) and M7 (300 um), with 24 um on M2 to M5 at their pins; in Engine
@@ -148,7 +154,7 @@ own checks only (62 minutes): SIGNOFF OPEN, 28 checks pass (lock, design, bench,
 mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power,
 ir, drc, lvs, corners, parasitics, slack, clocks, sdc, constrained, exceptions, levels, goals),
 open are electrical and record. Power 384.7 mW on sign-off's workload at TT (Engine R5 383.11 mW),
-IR drop 1.22% VDD and 1.25% VSS, DRC 58 minutes.
+IR drop 1.22% VDD and 1.25% VSS, DRC 58 minutes. The power and IR figures are estimates.
 
 .. code-block:: text
 

@@ -47,10 +47,14 @@ Sign-off
      drc 0 violations, 258 rules, 601 of 3,003 windows; lvs 0 shorts, 0 of 61,714 nets open
      levels 1 of 1, goals 1 of 1, record 18 of 18
 
+The engine's setup slack of +20.8 ps, its power of 383.03 mW and its IR drop are estimates: the
+setup path starts at an SRAM output, and the SRAMs' delays and power come from their typical-only
+view, from which the IR drop also draws its currents (record ``engine-r7-sram-paths.rst``).
+
 The engine's power check ended 464 s into its run, with the tile's run already in the build
 folder, and counted each tile with that run's power. In the ``make signoff`` from an empty folder,
-where the two sign-offs had run side by side, it had found no tile run (102.59 mW), and levels and
-record had failed.
+where the two sign-offs had run side by side, it had found no tile run (102.59 mW, an estimate for
+the same reason), and levels and record had failed.
 
 The 30 checks are Engine R7's 29 (record ``engine-r7.rst``) and record, which Engine R7's run with
 ``--record`` wrote rather than judged. DRC's notes, as in Engine R7's run: the deck ran on 601 of

@@ -86,11 +86,16 @@ Sign-off
      power 102.59 mW; record: power_mw 102.59, recorded as 383.03 (within 7.66), the other 15 figures equal
      levels: ste_tile: no run of its own has judged this GDS
 
+The engine's setup slack of +20.8 ps, its IR drop and both power figures are estimates: the setup
+path starts at an SRAM output, and the SRAMs' delays and power come from their typical-only view,
+from which the IR drop also draws its currents (record ``engine-r7-sram-paths.rst``).
+
 The two failures have one cause, the order of ``make signoff``'s steps since commit e27293c: the
 tile's and the engine's sign-off ran side by side, both from 17:07. The engine's power check ended
 8 minutes in (484 s), while the tile's run went on to 17:40, so the power check found no run of the
 tile and counted each tile at what its Liberty states (102.6 mW in all, where each tile counts with
-its own run's 17.53 mW in Engine R7's run). Its figure then missed the recorded 383.03 mW, and the
+its own run's 17.53 mW in Engine R7's run; both engine figures are estimates, since they count the
+SRAMs at their typical-only view). Its figure then missed the recorded 383.03 mW, and the
 levels check found no tile run that had judged this GDS. Every other check passed, with Engine
 R7's figures. In Engine R7's own full run the tile's sign-off had been in the build folder before
 the engine's started.
@@ -106,6 +111,9 @@ checks):
    PASS  ir           2 of 2 items passed, 778 s      1.2277% VDD, 1.2607% VSS (8.82 mV at clk_north_2_sram)
    PASS  levels       1 of 1 items passed             build/signoff/tile/report.json says PASS
    SIGNOFF PARTIAL engine (not signed off): 3 passed
+
+The power of 383.03 mW and the IR drop rest on the SRAMs' typical-only view, as above, and are
+estimates.
 
 These equal Engine R7's full run (SIGNOFF PASS, 29 checks, record ``engine-r7.rst``). No full
 engine sign-off of this build folder has run with the tile's run in place, and no ``make signoff``

@@ -81,6 +81,10 @@ Sign-off
    engine levels: pass, 1 of 1 items passed (build/signoff/tile/report.json says PASS)
    engine record: pass, 18 of 18 items passed
 
+The engine's setup slack of +20.8 ps, its power of 383.03 mW and its IR drop are estimates: the
+setup path starts at an SRAM output, and the SRAMs' delays and power come from their typical-only
+view, from which the IR drop also draws its currents (record ``engine-r7-sram-paths.rst``).
+
 Own checks
 ----------
 

@@ -1,5 +1,5 @@
 Engine R7: Tile R8, threshold swaps kept out of the ECO stage's changed nets, 12 threads
-=======================================================================================
+========================================================================================
 
 Engine R7 is the engine on the RTL of d633932 with Tile R8 (the tile's clock tree with the
 delay-buffer trimming of commit 57427bd, record ``tile-r8-route.rst``). ``make engine-final`` in
@@ -64,7 +64,7 @@ Stages
    * - synthesis to clock tree
      - 17 minutes
      - 70 buffers in the placement repair; tile insertion 134.4 ps at SS from Tile R8's view;
-       8,542 hold buffers in the tree stage's repair (Engine R6: 7,681)
+       the tree stage's repair log reports 8,542 hold buffers inserted (Engine R6: 7,681), and its database holds 12,383 new ``hold`` cells (``engine-r7-hold-buffers.rst``)
    * - global route and repair
      - 32 minutes
      - 0 overflow (13.2% of the resources); setup -34.8 ps before the repair, +1.6 ps after it
@@ -81,8 +81,8 @@ Stages
        slew limit (Engine R6: -33.0 ps on 9, +18.4 ps, 26 pins)
    * - final stage with the threshold swaps, GDS
      - about 16 minutes
-     - 72 cells swapped; final report setup +20.8 ps at SS, TNS 0, no hold violation, no pin over
-       the slew limit
+     - 72 cells swapped; final report setup +20.8 ps at SS (an estimate, since the path starts at
+       an SRAM, whose view is typical only), TNS 0, no hold violation, no pin over the slew limit
 
 ECO stage
 ---------
@@ -95,6 +95,9 @@ ECO stage
    repair_design        272 pins inside its margin, none changed
    repair_timing hold   255 endpoints, 225 buffers, to +20.0 ps
    568 cells added or resized, 1,133 nets changed (355 new), 60,579 nets unchanged
+
+The repairs' +40.7 ps ended on ``u_weight_root.wt_data[8]``, whose worst path in the final layout
+starts at an SRAM output, so that figure also rests on the SRAM's typical-only view.
 
 The second route converged in eight passes (22,430, 2,548, 1,511, 46, 11, 7, 7, then 0). On its
 extraction the stage read setup -1.9 ps on one endpoint and hold +14.0 ps, with 3 pins over the
@@ -114,7 +117,9 @@ Final stage
    engine_vt_swap: 0 pins over the slew limit after the swaps
 
 The least setup slack after the swaps is on ``u_weight_root.wt_data[41]`` (+20.8 ps), then
-``u_act_root.bc_data[32]`` (+25.0 ps).
+``u_act_root.bc_data[32]`` (+25.0 ps). The +20.8 ps is an estimate: its path starts at
+``u_sram_w4``'s read data, whose delay comes from the SRAM's typical-only view with a 10% derate
+(record ``engine-r7-sram-paths.rst``).
 
 ``make signoff``
 ----------------
@@ -191,6 +196,11 @@ row in ``runs/signoff.csv``); DRC was left out for time (58 minutes in Engine R6
    power   383.0 mW (workload, TT; 356.2 mW of it in the tiles and SRAMs)
    IR      1.23% VDD (8.59 mV), 1.26% VSS (8.82 mV), at clk_north_2_sram
 
+The setup slack at SS, the power and the IR drop above are estimates. The setup path starts at an
+SRAM output, the power counts the eleven SRAMs at their typical-only view's power, and the IR drop
+draws its currents from that power. The hold figures end off the SRAMs (record
+``engine-r7-sram-paths.rst``).
+
 Full sign-off and record
 ------------------------
 
@@ -209,6 +219,9 @@ Beside it ran only the tile's stages of a ``make signoff`` in a fresh clone (six
    power      383.03 mW
    levels     1 of 1 (the tile's sign-off of the fresh clone of 873247b, SIGNOFF PASS)
    record     16 figures written to runs/signoff.csv, not compared
+
+As above, the setup slack of +20.8 ps, the IR drop and the power of 383.03 mW are estimates, since
+they rest on the SRAMs' typical-only view.
 
 The run wrote the engine's rows of ``runs/signoff.csv``. DRC judges a sample of windows (601 of
 3,003); sign-off's notes say so, and another ``--seed`` draws others. 399,151 markers lie in 18

@@ -3,6 +3,8 @@ Runs
 
 One row for each run of the physical flow that decided something. Slack is at SS in functional mode
 with 5% OCV and 30 ps of setup uncertainty. Each run has a record of its own in this folder.
+A slack whose worst path starts or ends at an SRAM rests on the SRAM's typical-only Liberty with
+its 10% derate, so it is an estimate and is marked so.
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +48,7 @@ with 5% OCV and 30 ps of setup uncertainty. Each run has a record of its own in 
    * - Engine P2
      - b14b423
      - detailed placement
-     - +4.8
+     - +4.8 (estimate)
      - 0
      - +1.8
      - not routed
@@ -109,7 +111,8 @@ with 5% OCV and 30 ps of setup uncertainty. Each run has a record of its own in 
    * - Engine R1
      - 3f7a6d8
      - detailed routing, final stage
-     - -11.7 (global route)
+     - -11.7 (global route; estimate if its path starts at an SRAM, the record names only the
+       endpoint)
      - -24.5
      - +20.0 (global route)
      - 0
@@ -118,7 +121,7 @@ with 5% OCV and 30 ps of setup uncertainty. Each run has a record of its own in 
    * - Engine R1 sign-off
      - 1bbf868
      - whole sign-off run of Engine R1
-     - -90.2 (extracted)
+     - -90.2 (extracted, estimate)
      - 120 endpoints
      - -15.4 (FF), -42.5 (shift)
      - 0
@@ -181,13 +184,13 @@ with 5% OCV and 30 ps of setup uncertainty. Each run has a record of its own in 
    * - Engine R4
      - d633932, ECO stage 18c6255
      - synthesis to GDS, ECO stage with repairs, sign-off
-     - -36.6 (extracted, 57 endpoints)
+     - -36.6 (extracted, 57 endpoints, estimate)
      - -581.0
      - passes at every corner (flat at FF +2.9)
      - 0
      - router 0 (first route 8 passes, second 7); sign-off DRC, LVS and rule check pass
-     - 40,354 cells after synthesis; global route -119.7 ps after repair (long nets on M2);
-       ECO stage -52.1 ps and -29.9 ps before its repairs; record in engine-r4.rst
+     - 40,354 cells after synthesis; global route -119.7 ps (estimate) after repair (long nets on
+       M2); ECO stage -52.1 ps and -29.9 ps before its repairs; record in engine-r4.rst
    * - Engine R3f
      - 9727203
      - Engine R3's route through the ECO stage with estimated repairs, fresh global route, full detailed route
@@ -205,8 +208,8 @@ with 5% OCV and 30 ps of setup uncertainty. Each run has a record of its own in 
      - passes at every corner (ECO stage +3.7)
      - 0
      - router 0 (first route 8 passes, second 9); sign-off DRC, LVS and rule check pass
-     - global route +3.7 ps after repair (Engine R4 -119.7); ECO stage -42.2 ps and -8.3 ps before
-       its repairs; record in engine-r5.rst
+     - global route +3.7 ps after repair (Engine R4 -119.7, estimate); ECO stage -42.2 ps and
+       -8.3 ps before its repairs; record in engine-r5.rst
    * - Tile R7
      - bdc180c
      - synthesis to GDS with the scan stitch of commit 1c74604, sign-off: SIGNOFF PASS, 27 checks
@@ -220,13 +223,15 @@ with 5% OCV and 30 ps of setup uncertainty. Each run has a record of its own in 
    * - Engine R6
      - bdc180c (to the ECO stage), final stage 2231cf7
      - empty build folder to GDS with Tile R7 and the minimum-width trunk; threshold swaps in the final stage
-     - +8.9 (sign-off)
+     - +8.9 (sign-off; estimate if its worst path starts or ends at an SRAM, the record names no
+       path)
      - 0
      - +18.4 (FF)
      - 0
      - router 0 (first route 7 passes, second 7); sign-off DRC, LVS and rule check pass; SIGNOFF OPEN (electrical, record)
      - global route +0.2 ps after repair; ECO stage -143.6 ps before its repairs, -33.0 ps after its
-       second route, +8.9 ps after 161 threshold swaps; record in engine-r6.rst
+       second route, +8.9 ps after 161 threshold swaps (estimate if its path starts or ends
+       at an SRAM, which is not recorded); record in engine-r6.rst
    * - Tile R8
      - 6a442ce (57427bd's trimming)
      - Tile R7's placement from the clock tree stage to GDS, sign-off: SIGNOFF PASS, 27 checks
@@ -240,17 +245,18 @@ with 5% OCV and 30 ps of setup uncertainty. Each run has a record of its own in 
    * - Engine R7
      - af09de5
      - synthesis to GDS with Tile R8; threshold swaps kept out of the ECO stage's changed nets
-     - +20.8 (sign-off)
+     - +20.8 (sign-off, estimate)
      - 0
      - +14.0 (FF)
      - 0
      - router 0 (first route 7 passes, second 8); sign-off DRC, LVS and rule check pass; SIGNOFF PASS, 29 checks (full run with --record)
      - global route +1.6 ps after repair; ECO stage -55.3 ps before its repairs, -1.9 ps after its
-       second route (Engine R6: -33.0 ps), +20.8 ps after 72 threshold swaps; record in engine-r7.rst
+       second route (Engine R6: -33.0 ps), +20.8 ps (estimate) after 72 threshold swaps; record in
+       engine-r7.rst
    * - Engine R7 and Tile R8, from empty
      - 98121d7 (runs and pending at fd2e681)
      - one ``make signoff`` from an empty build folder in a fresh clone, both levels to GDS, both sign-offs and every own check
-     - +20.8 (sign-off)
+     - +20.8 (sign-off, estimate)
      - 0
      - +14.0 (FF)
      - 0
@@ -259,7 +265,7 @@ with 5% OCV and 30 ps of setup uncertainty. Each run has a record of its own in 
    * - Engine R7 and Tile R8, make signoff
      - 21bc214
      - one ``make signoff`` in a fresh clone on the from-empty build folder (no stage rebuilt), with the step order of 6610831
-     - +20.8 (sign-off)
+     - +20.8 (sign-off, estimate)
      - 0
      - +14.0 (FF)
      - 0
@@ -268,7 +274,7 @@ with 5% OCV and 30 ps of setup uncertainty. Each run has a record of its own in 
    * - Engine R7 and Tile R8, from empty again
      - 21bc214
      - one ``make signoff`` from an empty build folder in a fresh clone, with the step order of 6610831
-     - +20.8 (sign-off)
+     - +20.8 (sign-off, estimate)
      - 0
      - +14.0 (FF)
      - 0
