@@ -51,12 +51,9 @@ the tile rows, and the 2:1 outline then fixes the height and so the band.
 
 The channels between tiles are 10 um against the limit of 12 um. Tile origins are snapped to
 0.432 um, the common multiple of the site width and the M5 pitch, so that the tile's M5 pins land
-on the top's tracks, and the channels come out between 9.94 and 10.37 um. The 9 um margins hold
-the clock trunk up the west side and the edge ports.
-
-For comparison, the plan estimated a 74 x 103 um tile and a 680 x 340 um engine. The tile came
-out larger after its first synthesis at six input channels a tile, and every size above
-scales from it.
+on the top's tracks, and the channels come out between 9.936 and 10.368 um (Engine R7). The 9 um
+margins hold the clock trunk up the west side and the edge ports. Every size above scales from the
+built tile, and the plan's smaller estimates are compared with it at the end of this document.
 
 Tiles
 -----
@@ -231,12 +228,17 @@ The package feeds each rail through 16 um bump pads on a 50 um grid, centred on 
 16 x 8 pads and VSS 15 x 7, offset by half a pitch in both directions, so the two rails form a
 checkerboard. A single feed point per pad reads too much drop on the thin M9, so each pad feeds
 the grid at five points 4 um apart along every M9 strap of its rail under it. The power grid script
-offsets the 10 um M9 pitch from the same pad grid, so every pad lies over exactly two straps of
-its rail (for example, the VDD pad at x = 9.48 um over the straps at 4.48 and 14.48 um). ``flow/scripts/engine_bumps.tcl`` writes these points from
-the floorplan database, and they stand as the ``[power]`` sources in ``signoff/engine.toml``.
+offsets the 10 um M9 pitch from the same pad grid, so a pad lies over two straps of its rail (for
+example, the VDD pad at x = 59.48 um over the straps at 54.48 and 64.48 um). The west column of
+VDD pads (x = 9.48 um) is the exception. The first M9 strap is a VSS strap at 9.48 um, so those
+eight pads have only the VDD strap at 14.48 um under them. VDD therefore has 1,240 feed points and
+VSS 1,050 (Engine R7 sign-off). ``flow/scripts/engine_bumps.tcl`` writes these points from the
+floorplan database, and they stand as the ``[power]`` sources in ``signoff/engine.toml``.
 
 The static drop limit of 3% is shared as 0.5% in the tile and 2.5% in the engine. Each SRAM
-counts 4 mW.
+counts 4 mW, which sign-off adds to the power that the macro's typical-only Liberty gives on the
+workload. Engine R7's sign-off reads 1.23% on VDD and 1.26% on VSS, worst at ``clk_north_2_sram``
+beside the SRAM row. The figure rests on that SRAM power and is an estimate.
 
 East reset synchronizer
 -----------------------
@@ -279,9 +281,11 @@ M5 straps' via stacks. In Engine R4 the tile pins' clock came at 461 to 503 ps a
 extraction, against 340 to 356 ps on the global router's estimate. At minimum width the
 resistance-aware global route puts every trunk and H-tree net on M6 and M7. On Engine R5's
 placement that brought the tile pins 72 to 74 ps earlier on the global route's estimate and the
-latest flop from 698 ps to 625 ps, with no overflow and no added wire. Engine R6, routed with it,
-has these nets on M6 (1,888 um) and M7 (300 um), with 24 um on M2 to M5 at their pins. The quarter nets stay narrow, because a wide wire leaves no free track at
-the tile's M5 clock pin and the global router then overflows there.
+latest flop from 698 ps to 625 ps, with no overflow and no added wire. The built engine (Engine
+R7) has these ten nets on M6 (1,894 um) and M7 (302 um), with 19 um on M2 to M5 at their pins, read
+from its final DEF (Engine R6: 1,888 um, 300 um and 24 um). Most of the tree therefore runs on M6,
+not on the M7 of the plan. The quarter nets stay narrow, because a wide wire leaves no free track
+at the tile's M5 clock pin and the global router then overflows there.
 
 The router may use any of M4 to M7 for a clock net that drives no register. In Engine R3, with
 the wide rule, it used M4 to M6 and no M7, and it took the south root's east branch partly over
@@ -303,25 +307,110 @@ perimeter), the leaf's buffer is copied, fed from the same net, for each further
 30 um, so that no register sits at the end of a long leaf wire.
 
 The tile's flops see the clock one tile insertion after its pin, the mean of the clock tree path
-arcs in the tile's slow timing view (finding 7 of the design review). After the tree is built,
+arcs in the tile's slow timing view (134.4 ps for Tile R8). Balancing to the tile pins instead
+would leave the top's registers about 150 ps ahead of the tile flops that they feed, as the
+design review found. After the tree is built,
 ``flow/scripts/engine_post_cts.tcl`` compares, in each region, the mean arrival at the top's
 registers with the tile pin's arrival plus that insertion, and removes delay stages from the
 register side or adds them in front of the tile pin until the two agree within one stage. The
-SRAM clock pins then arrive ahead of the registers that drive them (finding 12), by the tap
-buffer and the leaf tree. Last, the registers of the stream ports are compared with their mean
-arrival (sign-off allows 50 ps): one that is more than 30 ps early gets delay buffers at its clock
-pin. With its repairs on, the ECO stage repeats this on the extracted layout, where Engine R2's
-m_axis_tlast register was 79 ps early although the estimate had shown nothing.
+SRAM clock pins then arrive ahead of the registers that drive them by the tap buffer and the leaf
+tree, which saves most of the hold buffers at their inputs. In Engine R7 the offset is 40.9 to
+77.0 ps against their own regions' registers on the tree stage's estimate. Last, the registers of
+the stream ports are compared with their mean arrival (sign-off allows 50 ps): one that is more
+than 30 ps early gets delay buffers at its clock pin. With its repairs on, the ECO stage repeats
+this on the extracted layout, where Engine R2's m_axis_tlast register was 79 ps early although the
+estimate had shown nothing. Engine R7's sign-off reads 19.5 ps of port skew at SS.
 
 Status
 ------
 
-The tile is routed and signed off (Tile R5, and Tile R7 under the current engine layout). Engine
-R6, built from an empty build folder with the trunk and H-tree at minimum width, routes them on M6
-(1,888 um) and M7 (300 um); the tile pins arrive about 50 ps earlier than in Engine R5. On its
-extracted layout the flat clock at SS reads 633.7 ps of insertion and 144.1 ps of skew, over the
-600 ps and 100 ps limits, of which Tile R7's own tree (117.4 to 219.1 ps from the tile pin) takes
-102 ps; the step that trims the tile's delay buffers missed buffers named with a module's path,
-mended in commit 57427bd but not yet routed. At FF the flat clock passes (468.3 ps, 95.2 ps). The
-SRAM clock pins come 89.3 ps ahead of the mean flop at SS. The SRAM timing is typical only, with
-twice the usual derate.
+The built floorplan is Engine R7 with Tile R8, routed and signed off at both levels (SIGNOFF PASS).
+Its own floorplan checks pass: channels of 9.936 to 10.368 um, none of the 2,952 sliced flops
+outside its column on the routed tile, and the tile at 58.00% at its floorplan.
+
+The flat clock check reads every flop of the engine with the tiles' own trees in place, at SS and
+FF without the 5% derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS (ps)
+     - FF (ps)
+     - Limit (ps)
+   * - Insertion, latest flop
+     - 589.0
+     - 447.1
+     - 600
+   * - Skew across the hierarchy
+     - 92.2
+     - 74.7
+     - 100
+   * - Skew inside a tile
+     - 54.9
+     - 47.5
+     - 80
+   * - SRAM clock pins ahead of the mean flop (reported only)
+     - 83.0
+     - 59.8
+     -
+
+At SS the tiles' flops come at 512.8 to 589.0 ps and the top's own at 496.8 to 566.0 ps. The
+earliest flops of the odd-numbered tiles, in the south row, come 0.4 to 16.5 ps after those of
+their even neighbours, and the latest flop is in tile 5. The SRAM clock pins come at 463.0 to
+487.4 ps. The SRAM's Liberty is typical only and sign-off derates it by 10%, so every slack
+through an SRAM is an estimate.
+
+Plan and build
+--------------
+
+The plan sized the floorplan before the first synthesis. Where the build differs, the table gives
+both figures, the run that measured the built one and the reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 26 14 26
+
+   * - Item
+     - Plan
+     - As built
+     - Run
+     - Reason
+   * - Tile outline
+     - about 74 x 103 um
+     - 85.104 x 118.26 um
+     - Tile P1
+     - The first synthesis at six input channels gave 5,585 um2 at the floorplan against about
+       4,400 um2.
+   * - Engine outline
+     - about 680 x 340 um
+     - 768.96 x 384.48 um
+     - Engine P1
+     - The row of wider tiles sets the width, and the 2:1 outline the height.
+   * - Band
+     - about 118 um, logic strips of 16 um
+     - 129.9 um, logic strips of 21.9 um and 24.0 um
+     - Engine P1
+     - The taller die leaves more room between the tile rows.
+   * - Channels between tiles
+     - 10 um
+     - 9.936 to 10.368 um
+     - Engine R7 own checks
+     - Tile origins are snapped to 0.432 um.
+   * - Trunk and H-tree
+     - double-width M7
+     - minimum width with two to three times the spacing, 1,894 um on M6 and 302 um on M7
+     - Engine R7 (final DEF)
+     - The width tables allow only the minimum or five times it, and the fivefold wire was
+       extracted as a narrow one and routed low (Clock tree above).
+   * - SRAM clock pins
+     - about 50 ps ahead of their registers
+     - 83.0 ps ahead of the mean flop at SS, 59.8 ps at FF
+     - Engine R7 own checks (flat clock)
+     - The offset is what the tap buffer and the leaf tree add, and nothing trims it. Against their
+       own regions' registers it is 40.9 to 77.0 ps on the tree stage's estimate.
+   * - Engine drop, feed along the M9 straps
+     - about 1.3%
+     - 1.23% VDD, 1.26% VSS (estimate)
+     - Engine R7 sign-off
+     - Rests on the SRAMs' typical-only Liberty and the 4 mW a macro.

@@ -1,35 +1,344 @@
 Antakya-STE integration notes
 =============================
 
-The engine is delivered as one hard block with its own GDS, LEF and timing views at the SS, TT and
-FF corners. The sixteen tiles inside it are one hardened block placed sixteen times. This note
-gives what the chip needs to provide around the engine. The ports, registers and packet formats are
-in the Antakya-STE interface document.
+The engine is delivered as one hard block, ``ste_engine``, a 768.96 x 384.48 um rectangle on ASAP7
+that is signed off at 1.0 GHz. Sixteen copies of one hardened tile (``ste_tile``) stand in two rows
+of eight along its north and south edges, and the band between the rows holds the eleven SRAMs and
+all of the top's own logic. The chip sees two clocks, two resets, an APB port, a 128-bit
+AXI4-Stream port on each side and the test ports, all on the west and east edges, and one supply
+pair that is fed from bumps over the block. The ports, registers and packet formats are in the
+Antakya-STE interface, and the floorplan is derived in the Engine floorplan document.
+
+Every figure in these notes comes from the signed-off build, Engine R7 with Tile R8, and names
+that run. The measured tables are printed by the scripts that ``flow/checks/integration.mk``
+runs, so they can be printed again from any other build (see Measuring the figures).
+
+Pins
+----
+
+Every signal pin is a 0.24 x 0.024 um rectangle on M4 at the die edge. The APB and clock pins sit
+at the south end of the west edge, next to the corner where ``clk`` enters. The two streams sit at
+the height of the band (127.17 to 257.04 um), the input on the west edge and the output on the
+east edge, and the test pins are on the west edge above the band. Every bus has bit 0 at its
+south end, and no other pin lies inside a bus.
+
+.. list-table:: Pins of Engine R7 (``flow/checks/port_map.tcl`` on the final database)
+   :header-rows: 1
+   :widths: 34 8 8 26 12
+
+   * - Pins, south to north
+     - Edge
+     - Layer
+     - y (um)
+     - Pitch (um)
+   * - ``clk``, ``rst_n``, ``pclk``, ``presetn``
+     - west
+     - M4
+     - 1.020, 1.500, 1.980, 2.460
+     - 0.48
+   * - ``apb_paddr[11:0]``
+     - west
+     - M4
+     - 2.940 to 8.220
+     - 0.48
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - west
+     - M4
+     - 8.700, 9.180, 9.660
+     - 0.48
+   * - ``apb_pwdata[31:0]``
+     - west
+     - M4
+     - 10.140 to 25.020
+     - 0.48
+   * - ``apb_pstrb[3:0]``
+     - west
+     - M4
+     - 25.500 to 26.940
+     - 0.48
+   * - ``apb_prdata[31:0]``
+     - west
+     - M4
+     - 27.420 to 42.300
+     - 0.48
+   * - ``apb_pready``, ``apb_pslverr``, ``apb_irq``
+     - west
+     - M4
+     - 42.780, 43.260, 43.740
+     - 0.48
+   * - ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tlast``
+     - west
+     - M4
+     - 153.228, 153.804, 154.380
+     - 0.576
+   * - ``s_axis_tuser[3:0]``
+     - west
+     - M4
+     - 154.956 to 156.684
+     - 0.576
+   * - ``s_axis_tdata[127:0]``
+     - west
+     - M4
+     - 157.260 to 230.412
+     - 0.576
+   * - ``scan_en``, ``test_mode``
+     - west
+     - M4
+     - 261.036, 262.956
+     - 1.92
+   * - ``scan_in[16:0]``
+     - west
+     - M4
+     - 264.876 to 295.596
+     - 1.92
+   * - ``scan_out[16:0]``
+     - west
+     - M4
+     - 297.516 to 328.236
+     - 1.92
+   * - ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tlast``
+     - east
+     - M4
+     - 153.804, 154.380, 154.956
+     - 0.576
+   * - ``m_axis_tuser[1:0]``
+     - east
+     - M4
+     - 155.532 to 156.108
+     - 0.576
+   * - ``m_axis_tdata[127:0]``
+     - east
+     - M4
+     - 156.684 to 229.836
+     - 0.576
+
+The same script reads the abstract LEF that ``make views`` wrote from Engine R7 and compares its
+394 signal pins with the final database shape by shape. They are equal, so the table holds for the
+LEF as well.
 
 Clocks
 ------
 
-``clk`` enters at the lower-left corner of the west edge, where the plan places the SoC's clock
-controller. ``pclk`` is asynchronous to ``clk`` and enters on the west edge just above it. Both
+``clk`` enters at the lower-left corner of the west edge, where the SoC's clock controller sits.
+``pclk`` is asynchronous to ``clk`` and enters on the west edge just above it. In functional mode
+``clk`` runs at 1.0 GHz and ``pclk`` at 100 MHz, and in scan shift both run at 100 MHz. Both
 clocks must run while either reset is asserted, because both resets are synchronized in their own
 domain on assertion as well as release.
 
-The stream and APB port budgets count from the mean clock arrival at the engine's own port
-registers, which sit at the end of the engine's clock tree. The trunk from the corner and the
-balanced tree put those registers several hundred picoseconds after the ``clk`` pin at SS. The
-neighbours on ``s_axis_`` and ``m_axis_`` must therefore be clocked with the same latency as the
-engine's port registers, to within the port budgets (450 ps into ``s_axis_``, 400 ps out of
-``m_axis_``). The engine's timing views give the latency of the port registers at each corner, and
-the chip's clock tree must balance the neighbours to it. A neighbour timed from the ``clk`` pin sees
-the engine's outputs late by that latency, even though the engine itself closes timing.
+The engine's own tree carries ``clk`` from the corner up the west margin and along the band to its
+centre, and an H-tree then reaches every tile. The top's registers are balanced to the tiles'
+flops, and the registers at the ports see ``clk`` about half a nanosecond after the pin at SS. The
+stream and APB budgets in the constraints count from the mean clock arrival at the top's own
+registers of that clock (the SDC takes the register nearest that mean as its reference pin), which
+the next table gives as the reference. The port registers themselves lie within 20 ps of it at
+every corner.
+
+.. list-table:: Clock latency from the pin in ps, Engine R7 with Tile R8 (``flow/checks/port_latency.tcl``, final database with its SPEF and the tile views)
+   :header-rows: 1
+   :widths: 10 18 12 12 12 12 14
+
+   * - Corner
+     - Port registers
+     - Count
+     - Least
+     - Mean
+     - Greatest
+     - Reference
+   * - SS
+     - ``s_axis_`` (``clk``)
+     - 133
+     - 502.4
+     - 507.6
+     - 529.6
+     - 521.7
+   * - SS
+     - ``m_axis_`` (``clk``)
+     - 141
+     - 508.1
+     - 518.3
+     - 541.2
+     - 521.7
+   * - SS
+     - ``apb_`` (``pclk``)
+     - 62
+     - 117.0
+     - 121.0
+     - 123.9
+     - 120.8
+   * - TT
+     - ``s_axis_`` (``clk``)
+     - 133
+     - 419.0
+     - 424.1
+     - 444.1
+     - 435.8
+   * - TT
+     - ``m_axis_`` (``clk``)
+     - 141
+     - 424.7
+     - 431.7
+     - 452.8
+     - 435.8
+   * - TT
+     - ``apb_`` (``pclk``)
+     - 62
+     - 86.9
+     - 90.7
+     - 92.8
+     - 90.7
+   * - FF
+     - ``s_axis_`` (``clk``)
+     - 133
+     - 375.7
+     - 380.8
+     - 400.6
+     - 391.2
+   * - FF
+     - ``m_axis_`` (``clk``)
+     - 141
+     - 381.2
+     - 386.3
+     - 407.2
+     - 391.2
+   * - FF
+     - ``apb_`` (``pclk``)
+     - 62
+     - 71.6
+     - 75.5
+     - 78.8
+     - 75.6
+
+A register's latency is the midpoint of the early and late arrival of the rising edge at its clock
+pin, with the 5% OCV derates, which is how the reference itself is measured. The figures include
+the BUFx4 driver that the constraints assume at every input. With ``ENGINE_VIEW=1``, which leaves
+the drivers out as the views do, the same script gives references of 511.8 ps on ``clk`` and
+100.8 ps on ``pclk`` at SS. The sign-off run of Engine R7 reports the same references (521.7 ps and
+120.8 ps at SS) from its own extraction.
+
+Clocks of the neighbours
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine closes timing against neighbours that see the clock exactly at the reference. A
+neighbour of ``s_axis_`` or ``m_axis_`` must therefore be clocked from the chip's tree with the
+same latency as the engine's registers, that is 521.7 ps after the engine's ``clk`` pin at SS,
+435.8 ps at TT and 391.2 ps at FF. A neighbour timed from the ``clk`` pin instead sees the engine's
+outputs late by that latency, even though the engine itself closes timing. The APB master must be
+clocked likewise, 120.8 ps, 90.7 ps and 75.6 ps after the ``pclk`` pin.
+
+Within its budget a neighbour must launch data so that it reaches the engine's pin at most 450 ps
+(``s_axis_``), 400 ps (``m_axis_tready``) or 4.0 ns (APB) after its clock edge, and it must need at
+most the same time from the engine's output pin to its own register, setup included. The minimum
+delays are 0, so its outputs may change at its clock edge and its inputs may ask for no hold time
+beyond that edge. In scan shift every port has 2.0 ns.
+
+A neighbour whose clock comes late by some amount takes that amount from the setup slack of the
+engine's input paths and from the hold slack of its output paths, and one that comes early takes
+it from the input hold and the output setup. The slack of the port paths therefore gives the
+tolerance on the neighbour's clock. The slacks include the 30 ps setup and 8 ps hold uncertainty
+and the OCV derates.
+
+.. list-table:: Slack of the port paths in ps, functional mode, Engine R7 with Tile R8 (``flow/checks/port_latency.tcl``)
+   :header-rows: 1
+   :widths: 10 18 18 18 18 18
+
+   * - Corner
+     - Ports
+     - Input setup
+     - Input hold
+     - Output setup
+     - Output hold
+   * - SS
+     - ``s_axis_``
+     - 110.7
+     - 105.1
+     - 247.1
+     - 187.0
+   * - SS
+     - ``m_axis_``
+     - 40.5
+     - 90.2
+     - 265.7
+     - 89.5
+   * - SS
+     - ``apb_``
+     - 5,590.4
+     - 54.3
+     - 5,826.1
+     - 96.7
+   * - TT
+     - ``s_axis_``
+     - 216.4
+     - 62.8
+     - 327.9
+     - 133.6
+   * - TT
+     - ``m_axis_``
+     - 160.8
+     - 55.2
+     - 350.9
+     - 58.5
+   * - TT
+     - ``apb_``
+     - 5,697.9
+     - 35.2
+     - 5,871.0
+     - 67.6
+   * - FF
+     - ``s_axis_``
+     - 274.8
+     - 34.4
+     - 372.4
+     - 102.8
+   * - FF
+     - ``m_axis_``
+     - 226.0
+     - 34.3
+     - 394.7
+     - 39.5
+   * - FF
+     - ``apb_``
+     - 5,759.0
+     - 20.0
+     - 5,894.9
+     - 48.8
+
+.. list-table:: Clock of the neighbours against the reference, least over the three corners, Engine R7 with Tile R8 (``flow/checks/port_latency.tcl``)
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Neighbour of
+     - Late by at most
+     - Early by at most
+     - Binding paths
+   * - ``s_axis_``
+     - 102.8 ps
+     - 34.4 ps
+     - late by the hold of ``s_axis_tready``, early by the input hold, both at FF
+   * - ``m_axis_``
+     - 39.5 ps
+     - 34.3 ps
+     - late by the output hold at FF (the setup of ``m_axis_tready`` at SS allows 40.5 ps), early by
+       the hold of ``m_axis_tready`` at FF
+   * - APB master
+     - 48.8 ps
+     - 20.0 ps
+     - late by the output hold, early by the input hold, both at FF
+
+A chip tree that holds every stream neighbour within 34 ps of the reference therefore meets both
+streams at every corner. The slacks already keep the 30 ps and 8 ps of uncertainty aside, so the
+tolerance is what is left for the chip's skew between the engine's pin and the neighbour's
+registers.
 
 Resets
 ------
 
-Each reset must be held for at least 40 ns (four ``pclk`` periods) with both clocks running. The
-resets may be asserted in any order and together. After ``rst_n`` the weights must be loaded again
-(a complete WEIGHTS, PARAMS or SCALES packet) before a START is accepted. After ``presetn`` alone a
-run in progress continues, and software should wait for STATUS.BUSY to fall before it writes START.
+Each reset must be held for at least 40 ns (four ``pclk`` periods) with both clocks running. That
+length covers the reset's own two-flop synchronizer and the round trip through the other domain's
+synchronizer. The resets may be asserted in any order and together. After ``rst_n`` the weights
+must be loaded again (a complete WEIGHTS, PARAMS or SCALES packet) before a START is accepted.
+After ``presetn`` alone a run in progress continues, and software should wait for STATUS.BUSY to
+fall before it writes START. The full behaviour of each reset is in the Antakya-STE interface,
+section Clocks and resets.
 
 Programming sequence
 --------------------
@@ -38,25 +347,336 @@ Programming sequence
 2. Send the first input tile as a FEATURES or LATENTS packet.
 3. Write TILES with the number of layer-tiles to run, enable the interrupts in IRQ_EN, and write
    START.
-4. Send the following input tiles while the engine runs. Each one fills the free bank, and the input
-   stream holds ``s_axis_tready`` low at a header while both banks are full.
+4. Send the following input tiles while the engine runs. Each one fills the free bank. While both
+   banks are full, the input stream takes the next header and at most one data beat, then holds
+   ``s_axis_tready`` low until a bank is released.
 5. Take the output blocks from ``m_axis_``. Stalls lose nothing.
 6. On DONE, read CYCLES if needed and clear DONE. Any error bit means that a packet was dropped or a
-   START was refused.
+   START was refused. BUSY stays high for about three ``pclk`` cycles after DONE can be read, so
+   software must wait for BUSY to fall before the next START, or that START is refused with
+   ERR_START.
 
-Power
------
+Timing views
+------------
 
-The engine has one supply pair. The grid runs up to M9, and M8 and M9 carry only supply. It is fed
-through 16 um bump pads on a 50 um grid for each rail, along the M9 straps. The static IR drop
-budget is 3% per rail, shared as 0.5% inside a tile and 2.5% in the engine, with 4 mW for each SRAM
-macro.
+``make views`` writes the hand-off views of both levels from the final databases. The Liberty
+views are written by ``write_timing_model`` in one OpenROAD session for each corner, with only
+that corner's libraries loaded, from the extracted SPEF and with the clock propagated. Their arcs
+therefore hold each level's own clock insertion.
+
+.. list-table:: Views of each level in ``build/views/ste_LEVEL`` (``LEVEL`` is ``engine`` or ``tile``)
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Contents
+   * - ``ste_LEVEL.gds``
+     - Layout of the final stage. The engine's has the tile's GDS merged in.
+   * - ``ste_LEVEL.lef``
+     - Abstract of the die's size with the signal pins, the supply pins where the next level's grid
+       meets them (the tile's M6 straps, the engine's M9 straps under its bumps) and obstructions on
+       every routing and cut layer that the layout uses
+   * - ``ste_LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - Timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
+   * - ``ste_LEVEL.v``
+     - Final netlist. The engine's instantiates ``ste_tile`` and ``fakeram7_256x256`` as cells.
+   * - ``ste_LEVEL.spef``
+     - Extracted parasitics of the level's own wires
+   * - ``ste_LEVEL_func.sdc``, ``ste_LEVEL_shift.sdc``
+     - The constraints of each mode, written by ``write_sdc`` from the final database, with every
+       port budget as a number
+
+``build/views/manifest.txt`` lists every file with its size and SHA-256, the commit and the run
+that wrote it, and ``build/views/checks.txt`` the verdicts of the checks below. The LEF check
+(``flow/checks/lef_check.py``) holds each LEF to the layout: the die's size, every pin at the
+layout's place on its planned edge and layer, the supply pins on the planned straps, and an
+obstruction on every layer that has shapes. Each SDC is read on the final netlist and on the slow
+Liberty view in a one-instance wrapper (``flow/checks/sdc_read.tcl``), with no warning about an
+unknown object.
+
+The views are written in the flow mode, in which ``scan_en`` and ``test_mode`` are free and the
+functional clocks run. The SDC is read without the port drivers (``ENGINE_VIEW`` and
+``STE_VIEW``), because ``write_timing_model`` would otherwise add the clock driver's delay to every
+arc. The arcs that this gives are listed below, and they are the same at the three corners.
+
+.. list-table:: Arcs of the engine's views, Engine R7 (``flow/checks/integration_figures.py views``)
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Pins
+     - Arcs
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tuser[0]``, ``m_axis_tready``
+     - setup and hold to ``clk``
+   * - ``s_axis_tready``, ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser``
+     - clock to output from ``clk``
+   * - ``apb_paddr[11:2]``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pwdata[14:0]``,
+       ``apb_pstrb[1:0]``
+     - setup and hold to ``pclk``
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``apb_irq``
+     - clock to output from ``pclk``
+   * - ``rst_n``, ``presetn``
+     - setup to ``clk`` and to ``pclk`` (the 1 ns bound on the raw reset wires), no hold
+   * - ``scan_in[15:0]``, ``scan_in[16]``
+     - hold to ``clk`` and to ``pclk`` only
+   * - ``scan_out[15:0]``, ``scan_out[16]``
+     - clock to output from ``clk`` and from ``pclk``
+   * - ``scan_en``, ``test_mode``
+     - none
+   * - ``apb_paddr[1:0]``, ``apb_pwdata[31:15]``, ``apb_pstrb[3:2]``, ``s_axis_tuser[3:1]``
+     - none (unused inputs, see the interface)
+
+The flow mode sets false paths from ``scan_en`` and ``test_mode`` and a false setup path from
+``scan_in``, so those arcs are missing from the engine's views. Shift mode times them at sign-off
+against the 2.0 ns budget of every port, so a chip that delivers the test pins within 2.0 ns of the
+shift clock's reference meets them. The tile's views, whose SDC keeps those paths in the flow mode,
+have setup and hold on every input (``scan_en``, ``test_mode`` and ``scan_in`` among them) and clock
+to output on ``ga_data``, ``ga_valid`` and ``scan_out``.
+
+The constraints carry 5% OCV (early 0.95, late 1.05), 30 ps of setup and 8 ps of hold
+uncertainty on both clocks, and a derate of 10% on the SRAM cells, whose Liberty is typical only.
+The Liberty arcs hold none of these. A copy of Tile R8's slow view written without the derates,
+and another without the uncertainty, came out identical to the delivered view. No port path reaches
+an SRAM or a tile (``port_latency.tcl`` lists the cells at the ends of the port paths, which are
+registers and a few clock gates), so no arc of the engine's views rests on the SRAM model.
+
+The views are optimistic against the layouts. The view check (``flow/checks/view_check.tcl``, run
+by ``make views`` and ``make signoff``) times every port on the final database with its SPEF and
+through the Liberty in a one-instance wrapper, under the same constraints, and fails where the two
+differ by more than 5 ps. On Engine R7 and Tile R8 it fails at every corner and mode (record
+``runs/engine-r7-view-check.rst``). The view's setup and hold constraints leave out the 5% derates
+of the block's own paths, and a derate that the chip sets on the instance does not reach them. Each
+output has one clock-to-output arc, built from the late paths, which hold analysis also uses. At SS
+the engine's inputs come out about 35 to 38 ps better through the view than on the layout, and
+hold at the outputs up to 55 ps better (``s_axis_tready``). ``rst_n`` and ``presetn`` come out
+better by the clock's insertion delay (542 ps and 104 ps), because their 1 ns bound ignores the
+clock latency while the view's recovery arc subtracts it. Until the views carry the derates and
+separate early and late arcs, the chip must time the engine's ports with that much more margin, or
+time the engine from its netlist and SPEF.
+
+The mode SDCs give every port budget as a number, counted from the reference register's arrival at
+SS for the late budgets and at FF for the early ones. They are exact for setup at SS and hold at
+FF, the checks that sign-off judges. At TT, for setup at FF or for hold at SS the reference moves
+(the late arrival at the ``clk`` reference register is 560.2 ps at SS and 467.2 ps at TT, the early one 363.3 ps at FF),
+and the budgets are off by up to about 140 ps at the engine.
+
+Figures that rest on the SRAM's typical-only model are estimates. In Engine R7 these are the setup
+slack at SS (+20.8 ps, on a path from the read data of ``u_sram_w4`` into the weight root), the
+SRAMs' power and with it the engine's total, and the engine's IR drop. The hold slack (+14.0 ps at
+FF) and the tile's figures do not involve an SRAM.
+
+Supply
+------
+
+The engine has one supply pair, VDD and VSS. Its grid has rails on M1 and M2 and straps on M5 to
+M9, and M8 and M9 carry only supply. Tile signals use M2 to M6 and the top's signals M2 to M7, so
+the block leaves no layer to the chip over its outline. The abstract obstructs M1 to M9 over the
+whole width from y = 0.979 um to 383.880 um, and the chip should treat the whole outline as a
+routing keep-out, the two thin strips at the south and north edges that the abstract leaves open
+included. The chip's signals reach the pins on M4 from outside the west and east edges, and the
+supply comes in from the bumps above M9.
+
+.. list-table:: Supply straps in the abstract LEF of Engine R7 (``flow/checks/port_map.tcl``)
+   :header-rows: 1
+   :widths: 12 10 22 16 40
+
+   * - Net
+     - Layer
+     - Straps
+     - Width, pitch (um)
+     - Centres (um)
+   * - VDD
+     - M9
+     - 76, vertical
+     - 1.6, 10
+     - x = 14.48 to 764.48
+   * - VSS
+     - M9
+     - 76, vertical
+     - 1.6, 10
+     - x = 9.48 to 759.48
+   * - VDD
+     - M8
+     - 38, horizontal
+     - 1.6, 10
+     - y = 8.08 to 378.08
+   * - VSS
+     - M8
+     - 39, horizontal
+     - 1.6, 10
+     - y = 3.08 to 383.08
+
+The IR figure assumes the bump plan of the Engine floorplan document, section Bumps. Each rail has
+16 um bump pads on a 50 um grid centred on the die, with the VSS grid offset by half a pitch in
+both directions, so that the two rails form a checkerboard. Each pad feeds the grid at five points
+4 um apart along every M9 strap of its rail under it. ``flow/scripts/engine_bumps.tcl`` writes these
+points from the database, and they stand as the ``[power]`` sources of the engine's sign-off
+configuration.
+
+.. list-table:: Bump feed points of the IR figure, Engine R7 (``engine_bumps.tcl`` on the final database, ``flow/checks/integration_figures.py bumps``)
+   :header-rows: 1
+   :widths: 12 18 22 48
+
+   * - Rail
+     - Pads
+     - Feed points on M9
+     - Pads and straps
+   * - VDD
+     - 128 (16 x 8)
+     - 1,240
+     - 120 pads over two VDD straps, and the 8 pads of the west column over one (x = 14.48 um)
+   * - VSS
+     - 105 (15 x 7)
+     - 1,050
+     - every pad over two VSS straps
+
+The feed points written afresh from the final database equal those of the sign-off configuration.
+A 16 um pad covers straps of both rails, its own rail's 5 um either side of its centre and the
+other rail's at its centre, so the vias from a pad down to M9 must land on its own rail's straps
+only. The IR figure counts only the engine's own current, so it holds only for a package that
+feeds the grid at these pads and draws no other block's current through it.
+
+Power and IR drop
+-----------------
+
+Sign-off computes power at TT on the testbench's workload run (two layer-tiles back to back, 77.8
+us at 1.0 GHz) from the final netlist with its parasitics. Each tile counts with the power of its
+own sign-off run on the same workload. Each SRAM counts with the power of its typical Liberty, and
+the specification's 4 mW a macro (``macro_mw`` in the limits) is added to it. The SRAM figures are
+therefore estimates, and so is the engine's total.
+
+.. list-table:: Power at TT on the workload, Engine R7 and Tile R8 sign-off (``flow/checks/integration_figures.py power``)
+   :header-rows: 1
+   :widths: 34 20 20 26
+
+   * - Part
+     - Power (mW)
+     - Leakage (mW)
+     - Note
+   * - Tiles
+     - 280.44
+     - 1.236
+     - 16 x 17.53 mW (Tile R8)
+   * - SRAMs, from their Liberty (estimate)
+     - 31.80
+     - 1.418
+     - 11 macros, typical only
+   * - SRAMs, 4 mW a macro (estimate)
+     - 44.00
+     - 0
+     - 11 x 4.0 mW
+   * - Top's own cells
+     - 26.79
+     - 0.161
+     - clock tree 7.56, registers 6.06, logic 13.17
+   * - Engine (estimate)
+     - 383.03
+     - 2.814
+     - sign-off's figure is 383.03 mW
+
+The static IR drop limit of 3% per rail is shared as 0.5% in the tile and 2.5% in the engine,
+because the tile's drop adds to the engine's at the tile's supply pins.
+
+.. list-table:: Static IR drop at TT, Tile R8 and Engine R7 sign-off (``flow/checks/integration_figures.py power``)
+   :header-rows: 1
+   :widths: 12 28 34 26
+
+   * - Rail
+     - Tile (limit 0.5%)
+     - Engine, estimate (limit 2.5%)
+     - Sum (limit 3%)
+   * - VDD
+     - 0.37% (2.56 mV)
+     - 1.23% (8.59 mV)
+     - 1.59%
+   * - VSS
+     - 0.43% (3.03 mV)
+     - 1.26% (8.82 mV)
+     - 1.69%
+
+The engine's worst point on both rails is at ``clk_north_2_sram`` (281.2, 232.5 um), at the north
+end of the logic channel between the weight SRAMs W2 and W3, so its drop rests on the SRAMs'
+estimated power.
 
 Test
 ----
 
-Scan is full mux-D on SDFH cells, which have only inverting outputs, so the chains invert. Chains 0
-to 15 are on ``clk``, each a segment of the top, a lockup latch and the four chains of one tile.
-Chain 16 is on ``pclk``. In scan shift both clocks run at 100 MHz with ``scan_en`` and
-``test_mode`` at 1. ``test_mode`` also opens every clock gate. Synchronizer flops are not on any
-chain.
+Scan is full mux-D on SDFH cells, which have only inverting outputs, so each flop inverts the bit
+that it passes on. In scan shift both clocks run at 100 MHz with ``scan_en`` and ``test_mode`` at
+1, and in functional mode both are held at 0. ``test_mode`` opens every clock gate, and it reaches
+nothing but their test enables (731 of them across the engine and its tiles, in the flat timing
+check of Engine R7 in shift mode). Chains 0 to 15 are on ``clk``, each a segment of the top,
+a lockup latch and the four chains of one tile in the order 0 to 3. The latch is transparent while
+``clk`` is low, so the tile's first flop takes the old bit at the edge where the top's last flop
+changes, whatever the skew between them. Chain 16 is on ``pclk`` and holds only top flops.
+
+.. list-table:: Scan chains of Engine R7 with Tile R8 (``flow/checks/scan_chains.tcl`` on the final databases)
+   :header-rows: 1
+   :widths: 16 10 14 12 20 12 16
+
+   * - Chain
+     - Clock
+     - Top flops
+     - Lockup latches
+     - Tile chains
+     - Flops
+     - ``scan_out`` against ``scan_in``
+   * - 0 to 13, 15
+     - ``clk``
+     - 433
+     - 1
+     - 0 to 3 of tile i
+     - 6,009
+     - inverted
+   * - 14
+     - ``clk``
+     - 434
+     - 1
+     - 0 to 3 of tile 14
+     - 6,010
+     - not inverted
+   * - 16
+     - ``pclk``
+     - 106
+     - 0
+     - none
+     - 106
+     - not inverted
+
+The tile's chains 0 to 3 hold 1,395, 1,391, 1,395 and 1,395 flops, every one of the tile's 5,576
+flops, and each of them inverts. In every chain, ``scan_out`` is inverted exactly when the chain
+holds an odd number of flops.
+
+The longest chain has 6,010 flops, so one load takes 6,010 shift cycles, or 60.1 us at 100 MHz.
+At the top, 20 flops are on no chain (18 DFFHQNx1 and 2 DFFHQNx3). They are the synchronizer
+and reset synchronizer stages, which the flow keeps out of scan.
+
+Measuring the figures
+---------------------
+
+``flow/checks/integration.mk`` runs every script above and prints its figures. Its variables
+default to the build folder, as those of the own checks do, and can point at another run:
+
+.. code-block:: text
+
+   make -f flow/checks/integration.mk integration \
+     INTEGRATION_ENGINE=RUN/engine/results/asap7/engine/base \
+     INTEGRATION_TILE=RUN/tile/results/asap7/tile/base \
+     INTEGRATION_VIEWS=RUN/views INTEGRATION_SIGNOFF=RUN/signoff INTEGRATION_LOG=OUT
+
+``make signoff`` runs it as its last step.
+
+For Engine R7 with Tile R8 it ran on the build folder and the sign-off reports of the second
+from-empty ``make signoff`` (commit 21bc214). The engine's LEF and the Liberty views of both levels
+came from ``make views`` on an earlier build folder of the same layouts, whose netlists and tile
+views are byte for byte those of that build. It took 2 min 54 s on two threads and held at most
+1.3 GB. The port latency runs one OpenROAD session for each corner on the final database, its SPEF
+and the tile's Liberty views, and it stops if a loaded net has no parasitics. The power and IR
+figures are read from the sign-off reports of both levels, and the power split must add up to
+sign-off's total. ``make -f flow/checks/integration.mk integration-tests`` runs each script on a
+bad input, and each stopped with its error on Engine R7 (the tile's SPEF given for the engine's,
+the tile's LEF for the engine's, the engine's database for the tile's, the tile's report for the
+engine's, one feed point moved, and an SDC for a Liberty view).
+
+Not checked here: the chip-level timing of the engine from its views, and the package's bumps
+themselves, which the IR figure only assumes. The view check above compares the Liberty views with
+the layouts port by port, and it fails (record ``runs/engine-r7-view-check.rst``).

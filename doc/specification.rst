@@ -14,10 +14,10 @@ Ports, registers, packet formats and the output beat layout are given in the Ant
 document. This document covers what the engine computes and how the work is laid out in time and on
 the die.
 
-``N`` is CIN_PER_TILE, the number of input channels that a lane multiplies per cycle. It is 8 in the
-planned design, and 6 or 7 are allowed if trial synthesis asks for a smaller tile. Channels are cut
-into ``G = ceil(64 / N)`` groups of ``N`` contiguous channels, and the last group is short when ``N``
-does not divide 64.
+``N`` is CIN_PER_TILE, the number of input channels that a lane multiplies per cycle. It may be 6,
+7 or 8, and the built design uses 6 (the plan's 8 is compared with the build at the end of this
+document). Channels are cut into ``G = ceil(64 / N)`` groups of ``N`` contiguous channels, and the
+last group is short when ``N`` does not divide 64.
 
 Layer computation
 -----------------
@@ -220,10 +220,10 @@ nothing and only delays the next pass.
 Per layer-tile there are 64 blocks with 16 x (1 + 2 + 2 + 4) = 144 block-taps, each taking ``G``
 conv passes, and 64 norm blocks of ``G`` passes. That is ``(144 + 64) * 16 = 3,328`` cycles per group.
 The tail covers the pipeline fill and the last two norm blocks, whose drains have no convolution to
-hide behind. The plan estimated it at about 230 cycles, which the table below uses. The engine's
-unit bench measures 27,002, 33,463 and 36,791 cycles at ``N`` = 8, 7 and 6, so the tail is 378, 183 and 183 cycles. At ``N = 8`` the drains are throttled by the output
-credits, because the round trip from a read to the freed FIFO entry is about nine cycles against
-eight entries.
+hide behind. The plan estimated it at about 230 cycles. The engine testbench measures 183 cycles at
+``N`` = 6 and 7 and 378 at ``N = 8``, where the drains are throttled by the output credits, because
+the round trip from a read to the freed FIFO entry is about nine cycles against eight entries. The
+table gives the plan's count beside the measured one.
 
 .. list-table::
    :header-rows: 1
@@ -232,37 +232,45 @@ eight entries.
      - Groups
      - Conv passes
      - Norm passes
-     - Cycles (3,328 G + 230)
+     - Plan (3,328 G + 230)
+     - Measured
      - Bound (240,000 / N)
-     - Margin
+     - Measured margin
    * - 8
      - 8
      - 1,152
      - 512
      - 26,854
+     - 27,002
      - 30,000
-     - 10.5%
+     - 10.0%
    * - 7
      - 10
      - 1,440
      - 640
      - 33,510
+     - 33,463
      - 34,286
-     - 2.3%
+     - 2.4%
    * - 6
      - 11
      - 1,584
      - 704
      - 36,838
+     - 36,791
      - 40,000
-     - 7.9%
+     - 8.0%
+
+The measured counts are the testbench's ``FIGURE cycles`` on the ``n6``, ``n7`` and ``n8`` cases,
+each built at its own ``N`` (``make param``). At ``N = 6`` the sign-off bench reads the same
+36,791 cycles on the workload (Tile R8 and Engine R7 sign-off).
 
 The built design uses ``N = 6``, the value whose tile came nearest the planned 26,000 cells at the
 first synthesis (run record "Tile S1: first synthesis and the choice of CIN_PER_TILE"). Note that
-``N = 7`` has the smallest margin (776 cycles), because its tenth group holds a single channel and
-still costs full passes. The cycle count of a layer-tile is measured from the cycle in
-which its first pass starts, with weights and input resident, to its last output beat taken. It is
-reported in CYCLES and as the testbench's ``FIGURE cycles``.
+``N = 7`` has the smallest margin (about 820 cycles measured, 776 in the plan), because its tenth
+group holds a single channel and still costs full passes. The cycle count of a layer-tile is
+measured from the cycle in which its first pass starts, with weights and input resident, to its last
+output beat taken. It is reported in CYCLES and as the testbench's ``FIGURE cycles``.
 
 Memory maps
 -----------
@@ -394,9 +402,11 @@ rotate to the group's channels cannot follow the long hop from a quarter in the 
 pass therefore sends its gather requests five cycles before the slot of its beats at the activation
 root.
 
-SRAM read to multipliers takes four cycles against the limit of five (edges 1 to 5). If the layout needs the spare
-stage, it must be added to every tile's path, because all tiles must see the same latency, and the
-weight read offset follows from the same parameter.
+SRAM read to multipliers takes four cycles against the limit of five (edges 1 to 5). If the layout
+needs the spare stage, it must be added to every tile's path, because all tiles must see the same
+latency, and the weight read offset follows from the same parameter. The built engine does without
+it. Engine R7 meets setup at every corner, although its worst path starts at an SRAM and is
+therefore an estimate (see Clocking).
 
 Floorplan
 ---------
@@ -405,7 +415,8 @@ The tiles stand in two rows of eight on either side of a central band that holds
 top's logic. Tile ``t`` sits in column ``t / 2`` (rounded down, west to east), in the north row for
 even ``t`` and the south row for odd ``t``. The two tiles of a norm group at ``N = 8`` then share a
 column, and the four tiles of an output beat share a column pair, which is one quarter of the band.
-The south row is mirrored (MX) so that every tile's pins face the band.
+At the built ``N = 6`` a norm group's channels lie in two consecutive tiles, in one column or in two
+neighbouring ones. The south row is mirrored (MX) so that every tile's pins face the band.
 
 ::
 
@@ -427,40 +438,51 @@ at the middle of their column pairs, next to the tile pins.
 Sizes
 ~~~~~
 
-The first synthesis replaced the plan's estimates. The table gives both, and the engine floorplan
-document derives every position from the built tile.
+The sizes follow from the built tile at ``N = 6``, and the engine floorplan document derives every
+position from it. The plan's estimates, made before the first synthesis, are compared with these at
+the end of this document.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 39 39
+   :widths: 22 54 24
 
    * - Size
-     - Plan estimate
-     - Built (N = 6)
-   * - Tile cells
-     - 26,000, about 4,400 um2 after scan insertion
-     - 40,462 at the floorplan, 5,585 um2 with scan flops and taps
+     - As built
+     - Run
+   * - Tile netlist
+     - 41,122 cells after synthesis, 40,462 and taps (5,585 um2 with scan flops) at the floorplan,
+       43,427 cells without taps and fill and 5,929.8 um2 routed (62.0% of the core)
+     - Tile S1, Tile P1, Tile R8 sign-off
    * - Tile core
-     - 4,400 / 0.58 = 7,600 um2, about 74 x 103 um
-     - 5,585 / 0.58 = 9,630 um2, 82.9 x 116.1 um (32 slice columns of 48 sites, 430 rows)
+     - 5,585 / 0.58 = 9,630 um2, 82.944 x 116.10 um (32 slice columns of 48 sites, 430 rows)
+     - Tile P1
    * - Tile die
-     - about 74 x 103 um
-     - 85.104 x 118.26 um (1.08 um margin)
+     - 85.104 x 118.26 um, 10,064 um2 (1.08 um margin)
+     - Tile P1
+   * - Top's own cells
+     - 40,354 after synthesis, 58,545 routed
+     - Engine R7 sign-off
+   * - Engine, tiles flat
+     - 753,377 cells
+     - Engine R7 (SLVT share check)
    * - Engine width
-     - 8 x 74 + 7 x 10 + 2 x 9 = 680 um
-     - 8 x 85.104 + 7 x 10 + 2 x 9, rounded to 768.96 um
+     - 8 x 85.104 + 7 x 10 + 2 x 9, rounded up to 768.96 um
+     - Engine P1
    * - Engine height
-     - 340 um (2:1)
      - 384.48 um (2:1)
+     - Engine P1
    * - Band
-     - 340 - 2 x 103 - 2 x 8 = 118 um
      - 127.17 to 257.04 um, 129.9 um high
+     - Engine P1
    * - Band contents
-     - 84 um SRAM row + 2 x 16 um logic strips
      - 84 um SRAM row + logic strips of 21.9 um (south) and 24.0 um (north)
+     - Engine P1
+   * - Channels between tiles
+     - 9.936 to 10.368 um against the limit of 12 um
+     - Engine R7 own checks
 
-The plain channels between tiles are 10 um against the limit of 12 um. The band is the tightest
-dimension, so a tile that grows in synthesis is widened before it is made taller.
+The band is the tightest dimension, so a tile that grows in synthesis is widened before it is made
+taller.
 
 Clocking
 --------
@@ -472,36 +494,56 @@ the APB ports just above it.
 
 The clock trunk runs from the corner up the west margin and along the band to its centre. From there
 an H-tree in the band (centre, quarters, column pairs) reaches every tile clock pin, so the trunk adds
-insertion delay but no skew. The trunk and the H-tree run on double-width M7. The top's flops are
-balanced to the tiles' flops and not to the tile clock pins, so the tree reaches each tile pin
-earlier than the top's registers by the tile's own insertion delay, which is read from the tile's
-timing view. Balancing to the pins instead would put a quarter register about 150 ps ahead of the
-tile port register that it feeds, against the skew limit of 100 ps.
+insertion delay but no skew. The trunk and the H-tree are routed at minimum width with two to three
+times the minimum spacing, and the router puts them mostly on M6 (Engine R7: 1,894 um on M6, 302 um
+on M7 and 19 um on M2 to M5 at their pins, read from the final DEF). The top's flops are balanced to
+the tiles' flops and not to the tile clock pins, so the tree reaches each tile pin earlier than the
+top's registers by the tile's own insertion delay, which is read from the tile's timing view.
+Balancing to the pins instead would put a quarter register about 150 ps ahead of the tile port
+register that it feeds, against the skew limit of 100 ps.
+
+The limits are 600 ps of insertion from the corner to any flop, 100 ps of skew across the hierarchy
+and 80 ps inside a tile. They are shared between the levels as below. The built figures are read at
+SS without the 5% derates by the flat clock check (Engine R7 with Tile R8) and the tile's own clock
+check (Tile R8).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 28 22 50
 
    * - Budget
-     - Derivation
-   * - Wire to the farthest tile pin
-     - 170 um up the west margin + 340 um along the band + about 250 um from the centre to the
-       outer quarter + about 100 um to the tile pin, about 860 um
-   * - Corner to the farthest tile pin
-     - 380 ps. The same route on default-width M7 is about 350 ps of wire alone at SS, which is why
-       the trunk is double width.
+     - Share
+     - Built, at SS
+   * - Corner to the tile pins
+     - 380 ps
+     - about 396 to 417 ps (the tiles' earliest flops, 512.8 to 534.1 ps, less the tile's own
+       117.2 ps)
    * - Tile pin to tile flops
      - 200 ps
+     - 117.2 to 171.9 ps
    * - Total insertion
-     - 580 ps against the limit of 600 ps
+     - 600 ps
+     - 589.0 ps (447.1 ps at FF)
    * - Skew
-     - 100 ps across the hierarchy and 80 ps inside a tile
+     - 100 ps across the hierarchy, 80 ps inside a tile
+     - 92.2 ps and 54.9 ps (74.7 ps and 47.5 ps at FF)
 
-The SRAM clock pins are taken off the tree during its build and hung about 50 ps ahead of the
-registers that drive them. That gives every macro input about 50 ps of hold margin and saves most
-of the hold buffers at the 2,926 macro inputs (about 14,600 buffers otherwise). The paths into the
-macros are one register to the pin and can give up the 50 ps of setup, and the read data leaves the
-macro 50 ps earlier, which helps the read path into the root register.
+The top's part is over its share. The die is wider than the plan's, and the trunk runs on
+minimum-width M6 rather than double-width M7 (see the end of this document). Which of the two costs
+more was not traced. The tile's own tree comes in under its share, and the sum stays within
+600 ps.
+
+The SRAM clock pins are taken off the tree during its build and hung ahead of the registers that
+drive them. Each region's register node drives its SRAMs through one buffer, while its registers sit
+behind the tap buffer and the leaf tree. In Engine R7 the eleven SRAM clock pins come at 463.0 to
+487.4 ps at SS, 83.0 ps ahead of the mean flop, and 59.8 ps ahead at FF (flat clock check). That
+offset gives the macro inputs hold margin. Only 257 hold buffers lie on the paths into 631 of the
+2,926 macro inputs (counted on Engine R7's final DEF), and the least hold slack at a macro input is
++21.0 ps at FF. The paths into the macros are one register to the pin and can give up the setup
+(least slack +31.2 ps at SS), and the read data leaves the macro earlier, which helps the read path
+into the root registers. That path is the engine's worst at SS (+20.8 ps, from ``u_sram_w4`` to
+``u_weight_root.wt_data[41]``). These slacks come from Engine R7's sign-off and rest on the SRAM's
+typical-only Liberty with its 10% derate, so they are estimates.
 
 Power grid
 ----------
@@ -513,25 +555,35 @@ straps down to the tiles' M6 pins and an M8 and M9 mesh. The mesh is fed along t
 and M8 and M9 carry only supply.
 
 The static IR drop limit of 3% per rail is split between the levels, because the tile's own drop
-adds to the engine's at the tile pins. We give 0.5% to the tile and 2.5% to the engine.
+adds to the engine's at the tile pins. We give 0.5% to the tile and 2.5% to the engine, and each
+SRAM is taken at 4 mW, which sign-off adds to what the macro's typical Liberty gives on the
+workload. A single feed point per bump was expected to read about 2.7% at the engine (an estimate
+with each SRAM at 4 mW), above its share, so the mesh is fed along the M9 straps under each pad.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 12 44 26 18
 
-   * - Source
-     - Estimate
+   * - Level
+     - Power on the workload at TT
+     - Static drop (share)
+     - Run
    * - Tile
-     - about 12 mW in 7,600 um2, about 1.6 W/mm2, replaced by the first synthesis
-   * - SRAM row
-     - 11 x 4 mW = 44 mW in 11 x 33.25 x 84 um = 30,700 um2, about 1.43 W/mm2
-   * - Engine feed
-     - a single feed point per bump is expected to read about 2.7% at 1.6 W/mm2, above the 2.5%
-       share, so the mesh is fed along the M9 straps under each pad, which is expected to read
-       about 1.3%
+     - 17.53 mW in 9,630 um2 of core, about 1.8 W/mm2
+     - 0.37% VDD, 0.43% VSS (0.5%)
+     - Tile R8 sign-off
+   * - Engine
+     - 383.0 mW, estimate: 280.4 mW in the sixteen tiles, 75.8 mW in the SRAMs, 26.8 mW in the top's
+       own cells
+     - 1.23% VDD, 1.26% VSS (2.5%), estimate
+     - Engine R7 sign-off
+
+The engine's figures are estimates, because the SRAMs count with their typical-only Liberty's power
+on the workload plus the 4 mW a macro (about 6.9 mW each), and the worst drop lies at the SRAM row
+(at ``clk_north_2_sram``). The two levels' drops add up to at most 1.69% against 3%.
 
 LVT is the first threshold voltage, and SLVT is used only where timing needs it, at most 32% of
-cells.
+cells. The built engine has 1.61% SLVT cells with the tiles flat (Engine R7).
 
 Reference model and vectors
 ---------------------------
@@ -571,3 +623,97 @@ input stream with its expected output stream.
 Ordinary data are chosen so that about 1% of ``x`` and 3% to 4% of ``y`` saturate, with both spread
 over the INT8 range (rms about 40 and 50). The gains m1 run from 16 to 255, and every bit of m1 is 0
 in some tile and 1 in another in each lane.
+
+Plan and build
+--------------
+
+The plan sized the engine before the first synthesis. Where the built design (Engine R7 with
+Tile R8) differs from it, the table gives both figures, the run that measured the built one and the
+reason. The cycle counts are compared in the schedule section and the clock budget in the clocking
+section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 24 14 28
+
+   * - Item
+     - Plan
+     - As built
+     - Run
+     - Reason
+   * - CIN_PER_TILE
+     - 8
+     - 6
+     - Tile S1
+     - The value nearest 26,000 cells a tile. Every allowed value is far above it (45,597 cells at
+       8), and the design was neither padded nor cut.
+   * - Tile cells
+     - 26,000, about 4,400 um2 after scan
+     - 41,122 after synthesis, 43,427 and 5,929.8 um2 routed
+     - Tile S1, Tile R8 sign-off
+     - The requantizers, square roots, normalizer outputs and x buffers, which do not scale with N,
+       are larger than assumed. The clock tree and 3,281 hold buffers come on top after placement.
+   * - Tile core, die
+     - 7,600 um2, about 74 x 103 um
+     - 9,630 um2, die 85.104 x 118.26 um
+     - Tile P1
+     - 58% of the built netlist, on 32 slice columns of 48 sites.
+   * - Top's own cells
+     - 14,000
+     - 40,354 after synthesis, 58,545 routed
+     - Engine P1, Engine R7 sign-off
+     - The synthesis count is not broken down in the run records. The routed count adds 8,842 hold
+       buffers and the clock tree.
+   * - Engine, tiles flat
+     - about 430,000
+     - 753,377
+     - Engine R7
+     - Follows from the two rows above.
+   * - Engine outline
+     - about 680 x 340 um
+     - 768.96 x 384.48 um
+     - Engine P1
+     - Eight wider tiles set the width, and the 2:1 outline the height.
+   * - Band
+     - about 118 um, logic strips of 16 um
+     - 129.9 um, logic strips of 21.9 um and 24.0 um
+     - Engine P1
+     - The taller die leaves more room between the tile rows.
+   * - Channels between tiles
+     - 10 um
+     - 9.936 to 10.368 um
+     - Engine R7 own checks
+     - Tile origins are snapped to 0.432 um, the common multiple of the site width and the M5
+       pitch.
+   * - Trunk and H-tree
+     - double-width M7, for about 860 um of wire to the farthest tile pin (about 350 ps at SS on
+       default-width M7)
+     - minimum width with wider spacing, 1,894 um on M6 and 302 um on M7
+     - Engine R7 (final DEF)
+     - The kit's width tables on M4 to M7 allow the minimum width or five times it. At five
+       times (up to Engine R5) extraction gave the wide wire a narrow wire's resistance and the
+       router kept the nets on M4 and M5. At minimum width the resistance-aware global route
+       takes them to M6 and M7. Holding them to M6 and M7 failed global routing (Engine E1).
+   * - SRAM clock pins
+     - about 50 ps ahead of their registers
+     - 83.0 ps ahead of the mean flop at SS, 59.8 ps at FF
+     - Engine R7 own checks (flat clock)
+     - The offset is what the tap buffer and the leaf tree add behind the register node, and nothing
+       trims it to 50 ps. The flat check compares with the mean flop of the whole engine. Against
+       their own regions' registers the offset is 40.9 to 77.0 ps on the clock tree stage's estimate
+       (Engine R7's tree log).
+   * - Tile power
+     - about 12 mW, about 1.6 W/mm2
+     - 17.53 mW, about 1.8 W/mm2
+     - Tile R8 sign-off
+     - Measured on the workload at TT on the larger built tile.
+   * - SRAM power
+     - 11 x 4 mW = 44 mW, about 1.43 W/mm2 (estimate)
+     - 75.8 mW, about 6.9 mW a macro (estimate)
+     - Engine R7 sign-off
+     - Sign-off adds the 4 mW to the typical-only Liberty's power on the workload.
+   * - Engine drop, feed along the M9 straps
+     - about 1.3% (estimate)
+     - 1.23% VDD, 1.26% VSS (estimate)
+     - Engine R7 sign-off
+     - Rests on the SRAM power above.

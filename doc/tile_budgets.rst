@@ -41,6 +41,10 @@ the area and 2,372 tie cells.
      - 40,462 and taps
      - 5,576
      - 5,585
+   * - N = 6 routed, with the clock tree and 3,281 hold buffers (Tile R8 sign-off)
+     - 43,427 without taps and fill
+     - 5,576
+     - 5,929.8
 
 The floorplan's dead logic removal takes out 660 cells, among them the tag and valid copies of
 lanes 1 to 3 and one tag bit (306 flops), whose outputs the tile never reads. The scan swap
@@ -49,14 +53,15 @@ costs 0.073 um2 a flop, because SDFHx1 is 1.350 um wide against 1.080 um for DFF
 
 The width is set by the slice grid of 32 columns. With 48 sites of 0.054 um a column, the core
 is 32 x 2.592 = 82.944 um wide, and 430 rows of 0.27 um give 116.10 um, for a core of
-9,630 um2 (58.0%) and an aspect of 1.40 (the plan's 74 x 103 um is 1.39). A margin of 1.08 um
-(20 sites, four rows) all round gives a die of 85.104 x 118.26 um. The supply straps stop at
-the core edge, so the pins at the die edge never meet them.
+9,630 um2 (58.0%) and an aspect of 1.40. A margin of 1.08 um (20 sites, four rows) all round
+gives a die of 85.104 x 118.26 um. The supply straps stop at the core edge, so the pins at the
+die edge never meet them.
 
 The outline has to be derived again whenever the netlist moves by more than about 1% of its
-area, and the floorplan check fails until it is. At N = 6 the tile is 1.6 times the planned
-26,000 cells. Eight tiles with seven 10 um channels take 8 x 85.104 + 70 = 751 um of the
-engine's width against the plan's 680 um, and the tile is 118 um tall against 103 um.
+area, and the floorplan check fails until it is. Eight tiles with seven 10 um channels take
+8 x 85.104 + 70 = 751 um of the engine's width. After routing the cells fill 62.0% of the core
+(Tile R8 sign-off), the 58% of the floorplan plus the clock tree and the hold buffers. The plan's
+smaller tile is compared with the build at the end of this document.
 
 Slice columns
 -------------
@@ -117,7 +122,8 @@ M1 and M2 rails follow every row (0.54 um pitch). M5 straps (0.12 um, VDD and VS
 apart) stand in pairs on every second grid column boundary, 5.184 um apart, so the pins and the
 column flops meet them at the same place in every tile. M6 straps (0.288 um) run every 5.4 um
 and are the tile's supply pins, where the engine's M7 straps land. The tile's share of the
-static drop is 0.5%. It has not been measured yet, since that needs the routed tile.
+static drop is 0.5%. On the routed tile, at 17.53 mW on the workload at TT, it reads 0.37% on VDD
+(2.56 mV) and 0.43% on VSS (3.03 mV) (Tile R8 sign-off).
 
 Port timing
 -----------
@@ -157,7 +163,9 @@ DFFHQNx1 launching three BUFx4 repeaters 100 um apart on M5 (19 ohm and 0.17 fF 
 This leaves 620 ps of the 1,000 ps period (after 30 ps of uncertainty) between an input pin
 and its first flop, and 670 ps from a tile flop to an output pin. Every input goes straight
 into a port register or the weight and parameter registers, and every output comes straight
-from a flop, so the tile needs only a fraction of that.
+from a flop, so the tile needs only a fraction of that. The budgets hold in the built engine. Its
+flat timing across the hierarchy, with every tile's own parasitics, passes with +16.8 ps of setup
+at SS and +7.3 ps of hold at FF (Engine R7 with Tile R8).
 
 The minimum input delay is 5 ps. The earliest arrival is 24 ps of clock to QN and 15 ps for
 one repeater at FF, less the 30 ps clock offset, or 9 ps, and we round it down. The minimum output delay is 0 ps. Each input is driven by a
@@ -194,32 +202,40 @@ Clock tree
 ----------
 
 The tile's share of the clock budget is 200 ps of insertion delay from the ``clk`` pin to any
-flop at SS, and 80 ps of skew between its flops. The engine's tree spends 380 ps from the die
-corner to the farthest tile pin, and the two add up to 580 ps against the 600 ps limit.
+flop at SS, and 80 ps of skew between its flops. The engine's tree takes the rest of the 600 ps
+limit from the die corner to the tile pin.
 
 The tree drives 5,576 flops. Of these, 3,746 sit behind the 41 clock gates (the four ring gates
 of 512 or 518 flops, the 32 x buffer word gates of 32, and the weight, parameter, operand and
 normalizer gates) and 1,830 are clocked directly. The tree builder makes one tree from the pin
 to the gates and the ungated flops, a tree under each gate, and then delays the shorter
-branches to the longest one. The longest branch is a ring gate's: three buffers up to the gate
-and three below it, because 512 flops need about 13 leaf buffers.
+branches to the longest one. It hangs the ring gates three buffers below the root and builds
+three more levels under each, and with LVT gates and no trimming after the tree the latest flops
+came 258 ps after the pin at SS (Tile R2).
 
 The stock settings (BUFx24 everywhere, clusters of 20 flops, and the platform's estimate of
 51 ohm/um for clock wire) gave a tree that was seven to nine stages deep and 525 buffers large.
 We use instead:
 
-- BUFx12f and BUFx16f, which are faster than BUFx24 at the light loads of this tree,
+- BUFx12f and BUFx16f in SLVT, which are faster than BUFx24 at the light loads of this tree, and
+  SLVT clock gates of the same footprint,
 - leaf clusters of up to 40 flops within 50 um, and gate clusters of up to 10 within 80 um,
 - no extra buffers at branch points closer than 200 um, which is every branch in this tile,
 - the M5 wire model for clock nets, because the platform routes them on M4 to M6
   (MIN_CLK_ROUTING_LAYER).
 
-The settings are in ``flow/tile/config.mk`` (CTS_ARGS) and ``flow/scripts/tile_pre_cts.tcl``.
-``make tile-clock`` reads insertion and skew on the routed tile at SS and FF, without the 5%
-derates, from the arrival at the first buffer after the pin. It fails above 200 ps or 80 ps.
+After the tree is built, ``flow/scripts/tile_post_cts.tcl`` moves the clock pins of the nine
+large gates (the ring gates and the parameter, weight, operand and normalizer gates) to the root
+buffer's net, about 45 ps earlier. It then removes the delay buffer nearest the latest flop while
+that flop is more than 180 ps after the pin and still lies behind one. The delay buffers are
+matched by their leaf name, because the tree builder prefixes them with a module's path. In Tile
+R7 the match found none, and its routed tree spanned 117.4 to 219.1 ps. Leaf clusters of 60 flops
+shortened the tree further but put 41 flop pins over the 60 ps clock slew limit at TT (Tile R4).
 
-On the routed tile the tree meets the skew limit at both corners and misses the insertion
-limit at SS by 58 ps:
+The settings are in ``flow/tile/config.mk`` (CTS_ARGS), ``flow/scripts/tile_pre_cts.tcl`` and
+``flow/scripts/tile_post_cts.tcl``. ``make tile-clock`` reads insertion and skew on the routed
+tile at SS and FF, without the 5% derates, from the arrival at the first buffer after the pin.
+It fails above 200 ps or 80 ps. The built tile passes at both corners:
 
 .. list-table::
    :header-rows: 1
@@ -229,18 +245,17 @@ limit at SS by 58 ps:
      - Mean (ps)
      - Skew (ps)
    * - SS
-     - 205 to 258
-     - 225
-     - 53
+     - 117.2 to 171.9
+     - 152.5
+     - 54.8
    * - FF
-     - 123 to 158
-     - 139
-     - 35
+     - 75.4 to 122.8
+     - 104.1
+     - 47.4
 
-The longest branches are those of the ring gates, which the builder cannot make shorter than
-seven stages. Meeting 200 ps needs a tree of our own above the gates, with every gate one
-buffer below the pin. Until then the engine must take the tile's insertion from the routed
-views, which contain it.
+These are Tile R8's figures, where the trimming removed 11 delay buffers. The clock slew at the
+flops is 53.0 ps at TT against 60 ps (Tile R8 sign-off). The engine takes the tile's insertion
+from the routed views, whose clock tree path arcs average 134.4 ps at SS.
 
 Hold repair follows the tree (``flow/scripts/tile_post_cts.tcl``). Most hold misses are scan
 links, where a QN drives the next SI directly, so we allow the HB delay cells there. One
@@ -263,14 +278,19 @@ any miss:
 - each of the four chains runs from ``scan_in[i]`` to ``scan_out[i]``, and together they hold
   every scan flop.
 
+The built tile (Tile R8) passes every item: 58.00% at the floorplan, 299 of 299 signal pins on
+the south edge, 5,576 scan flops on the four chains, and none of the 2,952 sliced flops outside
+its column after routing.
+
 Timing views
 ------------
 
-``make tile-views`` writes the engine's views of the tile into the tile's results folder:
-``ste_tile.lef`` and ``ste_tile_slow.lib``, ``ste_tile_typical.lib`` and ``ste_tile_fast.lib``.
-TILE_VIEW_STAGE selects the database (``3_place`` by default, ``6_final`` for the routed
-tile). Each Liberty view is written in an OpenROAD session of its own with only its corner
-loaded, because with several corners loaded every view gets the slow clock-to-output.
+``make tile-views`` writes the engine's views of the tile into the tile's results folder from
+the routed tile (``6_final``): ``ste_tile.lef`` and ``ste_tile_slow.lib``,
+``ste_tile_typical.lib`` and ``ste_tile_fast.lib``. ``make tile-views-placed`` writes the same
+views from the placed tile (``3_place``) for early engine runs. Each Liberty view is written in
+an OpenROAD session of its own with only its corner loaded, because with several corners loaded
+every view gets the slow clock-to-output.
 
 The views use the flow mode, so the Liberty holds the scan arcs (``scan_in``, ``scan_en``)
 as well as the functional ones. The SDC is read with STE_VIEW set, which leaves out the port
@@ -281,3 +301,58 @@ placed tile have an ideal clock and placement parasitics, and serve only as a fi
 
 The LEF obstructs M1 to M6 over the whole core. The signal pins are on M5 at the south edge
 and the supply pins are the M6 straps.
+
+Plan and build
+--------------
+
+The plan sized the tile before its first synthesis. Where the built tile (Tile R8) differs, the
+table gives both figures, the run that measured the built one and the reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 26 14 26
+
+   * - Item
+     - Plan
+     - As built
+     - Run
+     - Reason
+   * - Cells
+     - 26,000
+     - 41,122 after synthesis, 43,427 routed
+     - Tile S1, Tile R8 sign-off
+     - The requantizers (about 2,250 cells each), square roots (about 1,200), normalizer outputs
+       (about 1,100) and x buffers (4,635), which do not scale with N, are larger than assumed.
+       The clock tree and 3,281 hold buffers come after placement.
+   * - Cell area
+     - about 4,400 um2 after scan
+     - 5,585 um2 at the floorplan, 5,929.8 um2 routed
+     - Tile P1, Tile R8 sign-off
+     - As above.
+   * - Core
+     - 4,400 / 0.58 = 7,600 um2
+     - 5,585 / 0.58 = 9,630 um2
+     - Tile P1
+     - 58% of the built netlist.
+   * - Outline
+     - about 74 x 103 um (aspect 1.39)
+     - die 85.104 x 118.26 um, core 82.944 x 116.10 um (aspect 1.40)
+     - Tile P1
+     - 32 slice columns of 48 sites and 430 rows give the core.
+   * - Tile row of the engine
+     - 8 x 74 + 70 = 662 um
+     - 8 x 85.104 + 70 = 751 um
+     - Engine P1
+     - Follows from the outline.
+   * - Power
+     - about 12 mW, about 1.6 W/mm2
+     - 17.53 mW on the workload at TT, about 1.8 W/mm2 of core
+     - Tile R8 sign-off
+     - The plan's figure came before synthesis, for the smaller tile.
+   * - Clock insertion split
+     - 380 ps in the engine and 200 ps in the tile, 580 ps in all
+     - about 417 ps and 171.9 ps, 589.0 ps in the flat clock at SS
+     - Engine R7 own checks, Tile R8
+     - The engine's part is over its share, on the wider die and with the trunk on
+       minimum-width M6 (the split between the two causes was not traced). The tile's own tree is
+       under its share.
