@@ -2,20 +2,7 @@
 
 set root [file normalize [file join [file dirname [info script]] ../..]]
 
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
-
-proc require {path} {
-  if {![file readable $path]} {
-    puts "FAIL input missing: $path"
-    exit 1
-  }
-  return $path
-}
+source [file join [file dirname [info script]] inputs.tcl]
 
 set level [setting CHECK_LEVEL tile]
 if {$level ni {tile engine}} {

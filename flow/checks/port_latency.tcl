@@ -1,19 +1,6 @@
 # Clock latency of the engine's port registers and the slack of its port paths, at one corner
 
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
-
-proc require {path} {
-  if {![file readable $path]} {
-    puts "FAIL input missing: $path"
-    exit 1
-  }
-  return $path
-}
+source [file join [file dirname [info script]] inputs.tcl]
 
 set root [file normalize [file join [file dirname [info script]] ../..]]
 set engine_results $root/build/engine/results/asap7/engine/base

@@ -1,20 +1,7 @@
 # Port map of the engine: edge, layer, pitch and bit order of every bus, from the final
 # database, and the abstract LEF's pins compared with it shape by shape
 
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
-
-proc require {path} {
-  if {![file readable $path]} {
-    puts "FAIL input missing: $path"
-    exit 1
-  }
-  return $path
-}
+source [file join [file dirname [info script]] inputs.tcl]
 
 set root [file normalize [file join [file dirname [info script]] ../..]]
 set odb [require [setting CHECK_ENGINE_ODB $root/build/engine/results/asap7/engine/base/6_final.odb]]

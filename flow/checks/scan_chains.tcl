@@ -1,19 +1,6 @@
 # Scan chains of the final tile and engine, traced pin by pin from each scan_in port
 
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
-
-proc require {path} {
-  if {![file readable $path]} {
-    puts "FAIL input missing: $path"
-    exit 1
-  }
-  return $path
-}
+source [file join [file dirname [info script]] inputs.tcl]
 
 set root [file normalize [file join [file dirname [info script]] ../..]]
 set engine_odb [require [setting CHECK_ENGINE_ODB $root/build/engine/results/asap7/engine/base/6_final.odb]]

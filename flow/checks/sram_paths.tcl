@@ -4,20 +4,7 @@ set root [file normalize [file join [file dirname [info script]] ../..]]
 set engine_results $root/build/engine/results/asap7/engine/base
 set tile_results $root/build/tile/results/asap7/tile/base
 
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
-
-proc require {path} {
-  if {![file readable $path]} {
-    puts "FAIL input missing: $path"
-    exit 1
-  }
-  return $path
-}
+source [file join [file dirname [info script]] inputs.tcl]
 
 set engine_odb [require [setting CHECK_ENGINE_ODB $engine_results/6_final.odb]]
 set engine_spef [require [setting CHECK_ENGINE_SPEF $engine_results/6_final.spef]]
