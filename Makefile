@@ -15,6 +15,10 @@ include flow/engine/engine.mk
 include tests/fourstate/fourstate.mk
 include tests/scan/scan.mk
 include flow/checks/checks.mk
+include flow/checks/analysis.mk
+include flow/checks/integration.mk
+include flow/checks/view_check.mk
+include flow/views.mk
 
 # reference model and vectors
 model:
@@ -73,70 +77,72 @@ check: tile-check check-placed-tile
 
 ci: model unit fourstate-rtl bench coverage mutants tile-place check early
 
-# Full sign-off from the sources: both levels to GDS, the sign-off command at each level, then the
-# own checks. Every step runs, and the target fails at the end if any of them failed. A step that
-# cannot run (the engine failed to build) counts as failed.
+# Full sign-off from the sources: both levels to GDS, the sign-off command at each level, the own
+# checks, the hand-off views and the view check. Every step runs, and the target fails at the end if
+# any of them failed. A step that cannot run (its level failed to build) counts as failed.
 SIGNOFF_DIR = build/signoff
-SIGNOFF_JOBS ?= 8
-SIGNOFF_LATE_STEPS = scan-tile scan-engine fourstate-tile-netlist fourstate-engine-netlist \
-                     tile-clock tile-check-routed checks
+SIGNOFF_FLAGS ?= --release
+SIGNOFF_JOBS ?= 12
+SIGNOFF_TILE_JOBS ?= 4
+TILE_SIDE_STEPS = scan-tile fourstate-tile-netlist tile-clock tile-check-routed checks-floorplan-tile \
+                  checks-slices signoff-views-tile
+ENGINE_SIDE_STEPS = signoff-views-engine checks-flat-timing-func-slow checks-flat-timing-shift-slow \
+                    checks-flat-timing-func-fast checks-flat-timing-shift-fast checks-clock-slow \
+                    checks-clock-fast scan-engine fourstate-engine-netlist checks-slvt \
+                    checks-floorplan-engine
 
 signoff-tile: tile-views
-	signoff run signoff/tile.toml -j 4 --out $(SIGNOFF_DIR)/tile
+	signoff run signoff/tile.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_TILE_JOBS) --out $(SIGNOFF_DIR)/tile
 
 signoff-engine: engine-final tile-views
-	signoff run signoff/engine.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/engine
+	signoff run signoff/engine.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/engine
 
-# -k, so that one failed own check does not stop the others (Engine R2 lost five that way)
+# Each step logs its time and the peak memory of its processes in steps.log. -k, so that one failed
+# own check does not stop the others (Engine R2 lost five that way).
 signoff-step-%:
-	@$(MAKE) --no-print-directory -k $* || echo "$*" >> $(SIGNOFF_DIR)/failed
+	@$(PYTHON) scripts/step_run.py $(SIGNOFF_DIR)/steps.log $* $(MAKE) --no-print-directory -k $* \
+	  || echo "$*" >> $(SIGNOFF_DIR)/failed
 
-# The tile's sign-off runs beside the engine's build, then the engine's sign-off alone, then the own
-# checks (three jobs).
-# - The engine's power and levels checks read the tile's own sign-off run, so that run has to end
-#   before the engine's starts. With both sign-offs side by side, in the make signoff from an empty
-#   build folder of Engine R7, the engine's power check ran 8 minutes in, 25 minutes before the
-#   tile's run ended: it counted the tiles at their Liberty's power (102.6 mW against 383.0 mW),
-#   and levels found no run of the tile.
-# - The engine's sign-off holds up to 17 GB: beside the tile's sign-off and three flat timing runs
-#   the kernel's OOM handler killed it (Engine R7), as it did beside the own checks and a make views
-#   (Engine R6). Nothing runs beside it.
-signoff: tile-views
-	@mkdir -p $(SIGNOFF_DIR) && rm -f $(SIGNOFF_DIR)/failed
-	@$(MAKE) --no-print-directory -j 2 signoff-step-engine-final signoff-step-signoff-tile
-	@if grep -qx engine-final $(SIGNOFF_DIR)/failed 2>/dev/null; then \
-	  for step in signoff-engine $(SIGNOFF_LATE_STEPS); do \
-	    echo "$$step (not run: engine-final failed)" >> $(SIGNOFF_DIR)/failed; done; \
+# Side steps run with a raised OOM score, so that the kernel takes one of them before a sign-off run.
+side-step-%:
+	@echo 500 > /proc/self/oom_score_adj; $(MAKE) --no-print-directory signoff-step-$*
+
+signoff-tile-side:
+	@$(MAKE) --no-print-directory -j 1 $(addprefix side-step-,$(TILE_SIDE_STEPS))
+
+signoff-engine-side:
+	@$(MAKE) --no-print-directory -j 2 $(addprefix side-step-,$(ENGINE_SIDE_STEPS))
+
+signoff-not-run = for step in $(1); do echo "$$step (not run: $(2) failed)" >> $(SIGNOFF_DIR)/failed; done
+
+# Three phases, each waiting only for what it reads.
+# - The tile's flow, with the engine's synthesis beside it (it reads no tile view).
+# - The engine's flow on twelve threads, beside the tile's sign-off, the tile's own checks and the
+#   tile's views. The engine's power and levels checks read the tile's sign-off run, so that run
+#   ends before the engine's starts: with both side by side (Engine R7 from an empty build folder)
+#   the engine's power check counted the tiles at their Liberty's power (102.6 mW against 383.0 mW).
+# - The engine's sign-off, beside two lanes of the engine's own checks, views and view check, then
+#   the integration notes' figures, which read the engine's sign-off report. The
+#   flat sessions hold about 9 GB each and the sign-off about 17 GB in its main process, so no
+#   more than two flat sessions run beside it (with three and the tile's sign-off the OOM handler
+#   killed it in Engine R7).
+signoff:
+	@mkdir -p $(SIGNOFF_DIR) && rm -f $(SIGNOFF_DIR)/failed $(SIGNOFF_DIR)/steps.log
+	@$(MAKE) --no-print-directory -j 2 signoff-step-tile-views signoff-step-engine-netlist
+	@if grep -qx tile-views $(SIGNOFF_DIR)/failed 2>/dev/null; then \
+	  $(call signoff-not-run,engine-final signoff-tile $(TILE_SIDE_STEPS) signoff-engine $(ENGINE_SIDE_STEPS) integration,tile-views); \
 	else \
-	  $(MAKE) --no-print-directory signoff-step-signoff-engine; \
-	  $(MAKE) --no-print-directory -j 3 $(addprefix signoff-step-,$(SIGNOFF_LATE_STEPS)); \
+	  $(MAKE) --no-print-directory -j 3 signoff-step-engine-final signoff-step-signoff-tile signoff-tile-side; \
+	  if grep -qx engine-final $(SIGNOFF_DIR)/failed 2>/dev/null; then \
+	    $(call signoff-not-run,signoff-engine $(ENGINE_SIDE_STEPS) integration,engine-final); \
+	  else \
+	    $(MAKE) --no-print-directory -j 2 signoff-step-signoff-engine signoff-engine-side; \
+	    $(MAKE) --no-print-directory signoff-step-integration; \
+	  fi; \
 	fi
+	@cat $(SIGNOFF_DIR)/steps.log
 	@if [ -s $(SIGNOFF_DIR)/failed ]; then echo "make signoff: failed:"; cat $(SIGNOFF_DIR)/failed; exit 1; fi
 	@echo "make signoff: every step passed"
-
-# hand-off views of both levels; each Liberty is written in a session of its own corner
-VIEWS_DIR = build/views
-ENGINE_VIEW_ENV = ENGINE_MODE=flow ENGINE_SDC=flow/engine/engine.sdc TILE_VIEWS=$(TILE_RESULTS) \
-                  ENGINE_ODB=$(ENGINE_RESULTS)/6_final.odb ENGINE_SPEF=$(ENGINE_RESULTS)/6_final.spef
-
-views: engine-final tile-views
-	mkdir -p $(VIEWS_DIR)/tile $(VIEWS_DIR)/engine
-	cp $(TILE_RESULTS)/ste_tile.lef $(TILE_RESULTS)/ste_tile_slow.lib $(TILE_RESULTS)/ste_tile_typical.lib \
-	  $(TILE_RESULTS)/ste_tile_fast.lib $(VIEWS_DIR)/tile/
-	cp $(TILE_RESULTS)/6_final.gds $(VIEWS_DIR)/tile/ste_tile.gds
-	cp $(TILE_RESULTS)/6_final.v $(VIEWS_DIR)/tile/ste_tile.v
-	cp $(TILE_RESULTS)/6_final.spef $(VIEWS_DIR)/tile/ste_tile.spef
-	cp $(TILE_RESULTS)/6_final.sdc $(VIEWS_DIR)/tile/ste_tile.sdc
-	$(ENGINE_VIEW_ENV) ENGINE_CORNER=slow ENGINE_LIB=$(VIEWS_DIR)/engine/ste_engine_slow.lib \
-	  ENGINE_LEF=$(VIEWS_DIR)/engine/ste_engine.lef openroad -exit -no_init flow/scripts/engine_views.tcl
-	$(ENGINE_VIEW_ENV) ENGINE_CORNER=typical ENGINE_LIB=$(VIEWS_DIR)/engine/ste_engine_typical.lib \
-	  openroad -exit -no_init flow/scripts/engine_views.tcl
-	$(ENGINE_VIEW_ENV) ENGINE_CORNER=fast ENGINE_LIB=$(VIEWS_DIR)/engine/ste_engine_fast.lib \
-	  openroad -exit -no_init flow/scripts/engine_views.tcl
-	cp $(ENGINE_RESULTS)/6_final.gds $(VIEWS_DIR)/engine/ste_engine.gds
-	cp $(ENGINE_RESULTS)/6_final.v $(VIEWS_DIR)/engine/ste_engine.v
-	cp $(ENGINE_RESULTS)/6_final.spef $(VIEWS_DIR)/engine/ste_engine.spef
-	cp $(ENGINE_RESULTS)/6_final.sdc $(VIEWS_DIR)/engine/ste_engine.sdc
 
 clean:
 	rm -rf build/ci build/unit
