@@ -5,8 +5,9 @@ export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR := /tmp
 PYTHON ?= python3
 
-.PHONY: all ci model cases unit param bench bench-engine bench-tile coverage coverage-engine coverage-tile \
-        mutants mutants-engine mutants-tile early check check-placed-tile signoff signoff-tile signoff-engine views clean
+.PHONY: all ci model cases unit unit-datapath unit-periphery unit-tile param bench bench-engine bench-tile \
+        coverage coverage-engine coverage-tile mutants mutants-engine mutants-tile early check check-placed-tile \
+        signoff signoff-tile signoff-engine views clean
 
 all: tile-place engine-place
 
@@ -28,9 +29,15 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 # unit benches of the RTL
-unit:
+unit: unit-datapath unit-periphery unit-tile
+
+unit-datapath:
 	bash tests/unit/run.sh
+
+unit-periphery:
 	bash tests/unit/ste_periphery/run.sh
+
+unit-tile:
 	mkdir -p build/unit/ste_tile
 	$(MAKE) -C tests/unit/ste_tile BUILD=$(CURDIR)/build/unit/ste_tile
 
@@ -38,31 +45,35 @@ unit:
 param:
 	bash tests/param/run.sh
 
+# Cores of each sign-off run, sized for make ci's schedule below. The engine's mutants spend much
+# of their run on one core and used at most ten at -j 15, so 8 leave room for the other steps.
+MUTANT_CORES ?= 8
+MUTANT_CORES_TILE ?= 3
+FUNCTION_CORES ?= 2
+
 # sign-off's function checks on the sources
 bench-engine:
-	signoff run signoff/engine.toml --only lock,design,bench --out build/ci/engine-bench
+	signoff run signoff/engine.toml --only lock,design,bench -j $(FUNCTION_CORES) --out build/ci/engine-bench
 
 bench-tile:
-	signoff run signoff/tile.toml --only lock,design,bench --out build/ci/tile-bench
+	signoff run signoff/tile.toml --only lock,design,bench -j $(FUNCTION_CORES) --out build/ci/tile-bench
 
 bench: bench-engine bench-tile
-
-MUTANT_CORES ?= 12
 
 mutants-engine:
 	signoff run signoff/engine.toml --only mutants -j $(MUTANT_CORES) --out build/ci/engine-mutants
 
 mutants-tile:
-	signoff run signoff/tile.toml --only mutants -j $(MUTANT_CORES) --out build/ci/tile-mutants
+	signoff run signoff/tile.toml --only mutants -j $(MUTANT_CORES_TILE) --out build/ci/tile-mutants
 
 mutants: mutants-engine mutants-tile
 
 # sign-off's coverage check, from RTL freeze on
 coverage-engine:
-	signoff run signoff/engine.toml --only coverage --out build/ci/engine-coverage
+	signoff run signoff/engine.toml --only coverage -j $(FUNCTION_CORES) --out build/ci/engine-coverage
 
 coverage-tile:
-	signoff run signoff/tile.toml --only coverage --out build/ci/tile-coverage
+	signoff run signoff/tile.toml --only coverage -j $(FUNCTION_CORES) --out build/ci/tile-coverage
 
 coverage: coverage-engine coverage-tile
 
@@ -75,7 +86,42 @@ check-placed-tile: tile-place
 
 check: tile-check check-placed-tile
 
-ci: model unit fourstate-rtl bench coverage mutants tile-place check early
+# CI
+# The steps run side by side, each with its own log in build/ci/logs, and a step waits only for
+# the one whose output it reads (check and tile-early read the placed tile). Every step runs,
+# and make ci prints the log of each failed step and fails at the end. The steps are listed
+# longest first, so that make starts them first. Four run at a time: the tile's flow and the
+# engine's mutants, which take about 13 minutes each, and two of the short steps beside them.
+CI_LOGS = build/ci/logs
+CI_JOBS ?= 4
+CI_STEPS = tile-place mutants-engine engine-early mutants-tile unit-tile unit-periphery unit-datapath \
+           coverage-engine coverage-tile bench-engine bench-tile model fourstate-rtl check tile-early
+
+ci-step-check ci-step-tile-early: ci-step-tile-place
+
+# A step's own make runs serially (-j1) and stops at its first error (-S), as make ci did when its
+# steps ran one after the other.
+ci-step-%:
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory -S -j1 $* > $(CI_LOGS)/$*.log 2>&1; then \
+	  echo "ci: $* passed ($$(( $$(date +%s) - start )) s)"; \
+	else \
+	  echo "ci: $* FAILED ($$(( $$(date +%s) - start )) s)"; echo $* >> $(CI_LOGS)/failed; exit 1; \
+	fi
+
+ci:
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	@$(MAKE) --no-print-directory -k -j $(CI_JOBS) $(addprefix ci-step-,$(CI_STEPS)); status=$$?; \
+	for step in $(CI_STEPS); do \
+	  if grep -qx $$step $(CI_LOGS)/failed 2>/dev/null; then \
+	    echo "==== $$step failed, $(CI_LOGS)/$$step.log:"; cat $(CI_LOGS)/$$step.log; \
+	  elif [ ! -f $(CI_LOGS)/$$step.log ]; then \
+	    echo "$$step (not run)" >> $(CI_LOGS)/failed; \
+	  fi; \
+	done; \
+	if [ -s $(CI_LOGS)/failed ]; then echo "make ci: failed:"; cat $(CI_LOGS)/failed; exit 1; fi; \
+	if [ $$status -ne 0 ]; then echo "make ci: failed (make exited with $$status)"; exit 1; fi; \
+	echo "make ci: every step passed"
 
 # Full sign-off from the sources: both levels to GDS, the sign-off command at each level, the own
 # checks, the hand-off views and the view check. Every step runs, and the target fails at the end if
