@@ -132,9 +132,9 @@ SIGNOFF_JOBS ?= 12
 SIGNOFF_TILE_JOBS ?= 4
 TILE_SIDE_STEPS = scan-tile fourstate-tile-netlist tile-clock tile-check-routed checks-floorplan-tile \
                   checks-slices signoff-views-tile
-ENGINE_SIDE_STEPS = signoff-views-engine checks-flat-timing-func-slow checks-flat-timing-shift-slow \
-                    checks-flat-timing-func-fast checks-flat-timing-shift-fast checks-clock-slow \
-                    checks-clock-fast scan-engine fourstate-engine-netlist checks-slvt \
+ENGINE_FLAT_STEPS = checks-flat-timing-func-slow checks-flat-timing-shift-slow checks-flat-timing-func-fast \
+                    checks-flat-timing-shift-fast checks-clock-slow checks-clock-fast
+ENGINE_SIDE_STEPS = signoff-views-engine scan-engine fourstate-engine-netlist checks-slvt \
                     checks-floorplan-engine
 
 signoff-tile: tile-views
@@ -156,8 +156,11 @@ side-step-%:
 signoff-tile-side:
 	@$(MAKE) --no-print-directory -j 1 $(addprefix side-step-,$(TILE_SIDE_STEPS))
 
+signoff-engine-flat:
+	@$(MAKE) --no-print-directory -j 1 $(addprefix side-step-,$(ENGINE_FLAT_STEPS))
+
 signoff-engine-side:
-	@$(MAKE) --no-print-directory -j 2 $(addprefix side-step-,$(ENGINE_SIDE_STEPS))
+	@$(MAKE) --no-print-directory -j 1 $(addprefix side-step-,$(ENGINE_SIDE_STEPS))
 
 signoff-not-run = for step in $(1); do echo "$$step (not run: $(2) failed)" >> $(SIGNOFF_DIR)/failed; done
 
@@ -167,22 +170,22 @@ signoff-not-run = for step in $(1); do echo "$$step (not run: $(2) failed)" >> $
 #   tile's views. The engine's power and levels checks read the tile's sign-off run, so that run
 #   ends before the engine's starts: with both side by side (Engine R7 from an empty build folder)
 #   the engine's power check counted the tiles at their Liberty's power (102.6 mW against 383.0 mW).
-# - The engine's sign-off, beside two lanes of the engine's own checks, views and view check, then
-#   the integration notes' figures, which read the engine's sign-off report. The
-#   flat sessions hold about 9 GB each and the sign-off about 17 GB in its main process, so no
-#   more than two flat sessions run beside it (with three and the tile's sign-off the OOM handler
-#   killed it in Engine R7).
+# - The engine's sign-off, beside one lane of flat timing and clock sessions and one of the other
+#   own checks, the views and the view check, then the integration notes' figures, which read the
+#   engine's sign-off report. The sign-off's processes held up to 28.2 GB together at 12 jobs and a
+#   flat session holds 8.6 GB, so one flat session at a time runs beside it (with three and the
+#   tile's sign-off the OOM handler killed it in Engine R7).
 signoff:
 	@mkdir -p $(SIGNOFF_DIR) && rm -f $(SIGNOFF_DIR)/failed $(SIGNOFF_DIR)/steps.log
 	@$(MAKE) --no-print-directory -j 2 signoff-step-tile-views signoff-step-engine-netlist
 	@if grep -qx tile-views $(SIGNOFF_DIR)/failed 2>/dev/null; then \
-	  $(call signoff-not-run,engine-final signoff-tile $(TILE_SIDE_STEPS) signoff-engine $(ENGINE_SIDE_STEPS) integration,tile-views); \
+	  $(call signoff-not-run,engine-final signoff-tile $(TILE_SIDE_STEPS) signoff-engine $(ENGINE_FLAT_STEPS) $(ENGINE_SIDE_STEPS) integration,tile-views); \
 	else \
 	  $(MAKE) --no-print-directory -j 3 signoff-step-engine-final signoff-step-signoff-tile signoff-tile-side; \
 	  if grep -qx engine-final $(SIGNOFF_DIR)/failed 2>/dev/null; then \
-	    $(call signoff-not-run,signoff-engine $(ENGINE_SIDE_STEPS) integration,engine-final); \
+	    $(call signoff-not-run,signoff-engine $(ENGINE_FLAT_STEPS) $(ENGINE_SIDE_STEPS) integration,engine-final); \
 	  else \
-	    $(MAKE) --no-print-directory -j 2 signoff-step-signoff-engine signoff-engine-side; \
+	    $(MAKE) --no-print-directory -j 3 signoff-step-signoff-engine signoff-engine-flat signoff-engine-side; \
 	    $(MAKE) --no-print-directory signoff-step-integration; \
 	  fi; \
 	fi
