@@ -167,6 +167,22 @@ Each check that the project writes was run once on a bad input and failed:
        tenth cell removed from the tile's floorplan (52.3% utilization), the shift clock at
        400 ps in a copy of the SDC (flat timing, -2,405 ps), and the tile's largest leaf clock
        buffer swapped for a delay cell (tile skew 218.5 ps). Each failed.
+   * - view check (``flow/checks/view_check.tcl``)
+     - ``tests/checks/view_check_fault.sh`` (``make views-check-test``) adds 25 ps to both setup
+       constraints of ``bc_valid`` in a copy of the tile's slow view: the check fails with
+       ``DIFF bc_valid func SS setup`` and that port's view slack drops by exactly 25 ps. The check
+       also fails on the delivered views (record ``runs/engine-r7-view-check.rst``).
+   * - LEF and SDC checks of the views (``flow/checks/lef_check.py``, ``sdc_read.tcl``)
+     - ``make views-tests``: a tile LEF with one pin moved 1 um and an engine LEF without its M3
+       obstruction each fail the LEF check, and the raw ``write_sdc`` file, whose budgets name a
+       register pin inside the block, fails to read on the view in a wrapper.
+   * - integration figures (``flow/checks/integration.mk``)
+     - ``make integration-tests`` gives each script a wrong input (the tile's SPEF for the
+       engine's, the tile's LEF for the engine's, one feed point moved, and others); each stops
+       with its error.
+   * - SRAM path and hold-buffer analyses (``flow/checks/analysis.mk``)
+     - A missing SPEF stops the SRAM path analysis, and the tile's placed database, which holds no
+       hold buffer, stops the hold-buffer analysis.
    * - unit benches and model tests
      - Each was run against a deliberately broken reference in a scratch copy (ties rounded away
        from zero, a missing sticky term, an unsigned operand, swapped phase bits, a wrong memory

@@ -280,3 +280,48 @@ its 10% derate, so it is an estimate and is marked so.
      - 0
      - router 0; final netlists and DEF equal to the first from-empty run; tile SIGNOFF PASS, 27 checks; engine SIGNOFF PASS, 30 checks
      - 6 h 9 min, every step passed; every own check passes; record in engine-r7-release2.rst
+   * - Engine R7 and Tile R8, outline goals
+     - 0b7f907 (on the build of 21bc214)
+     - goals check with the locked outline goals, ``--only placement,goals`` (engine with bench)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - tile 10,064.4 of at most 10,065 um2, engine 295,649.7 of at most 295,650 um2, both pass; record in engine-r7-outline-goals.rst
+   * - Engine R7, SRAM paths
+     - 0849f49 (on the build of 21bc214)
+     - own timing of the final database at SS and FF in both modes
+     - +20.8 (estimate; +25.0 off the SRAMs)
+     - 0
+     - +14.0 (FF); +21.0 into the SRAMs (estimate)
+     - 0
+     - not run
+     - 3,006 of 21,402 setup endpoints at SS end at or start from an SRAM pin; record in engine-r7-sram-paths.rst
+   * - Engine R7 and Tile R8, hold buffers
+     - 0849f49 (on the build of 21bc214)
+     - hold buffers of both final databases by the path they fix
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - 65,205 flat (8.7% of cells), 6,220 um2, 6.02 mW at TT; 88.5% on scan links; record in engine-r7-hold-buffers.rst
+   * - Engine R7 and Tile R8, release bars
+     - 0b7f907 (on the build of 21bc214)
+     - ``signoff run --release`` at both levels
+     - +20.8 (sign-off, estimate)
+     - 0
+     - +14.0 (FF)
+     - 0
+     - tile SIGNOFF PASS, 28 checks; engine SIGNOFF PASS, 30 checks (DRC 0 on 601 windows)
+     - engine run held 28.2 GB at 12 jobs; record in engine-r7-release-bars.rst
+   * - Engine R7 and Tile R8, view check
+     - 21f5801 (on the views of the same layouts)
+     - Liberty views against the final layouts, port by port, three corners, two modes
+     - not applicable
+     - not applicable
+     - not applicable
+     - 0
+     - not run
+     - fails everywhere: views optimistic by up to +18.3 ps (tile) and +54.6 ps (engine) at SS; record in engine-r7-view-check.rst
