@@ -135,7 +135,7 @@ TILE_SIDE_STEPS = scan-tile fourstate-tile-netlist tile-clock tile-check-routed 
 ENGINE_FLAT_STEPS = checks-flat-timing-func-slow checks-flat-timing-shift-slow checks-flat-timing-func-fast \
                     checks-flat-timing-shift-fast checks-clock-slow checks-clock-fast
 ENGINE_SIDE_STEPS = signoff-views-engine scan-engine fourstate-engine-netlist checks-slvt \
-                    checks-floorplan-engine
+                    checks-floorplan-engine integration-layout
 
 signoff-tile: tile-views
 	signoff run signoff/tile.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_TILE_JOBS) --out $(SIGNOFF_DIR)/tile
@@ -171,22 +171,22 @@ signoff-not-run = for step in $(1); do echo "$$step (not run: $(2) failed)" >> $
 #   ends before the engine's starts: with both side by side (Engine R7 from an empty build folder)
 #   the engine's power check counted the tiles at their Liberty's power (102.6 mW against 383.0 mW).
 # - The engine's sign-off, beside one lane of flat timing and clock sessions and one of the other
-#   own checks, the views and the view check, then the integration notes' figures, which read the
-#   engine's sign-off report. The sign-off's processes held up to 28.2 GB together at 12 jobs and a
+#   own checks, the views, the view check and the integration notes' figures, then their power
+#   split, which reads the engine's sign-off report. The sign-off's processes held up to 28.2 GB together at 12 jobs and a
 #   flat session holds 8.6 GB, so one flat session at a time runs beside it (with three and the
 #   tile's sign-off the OOM handler killed it in Engine R7).
 signoff:
 	@mkdir -p $(SIGNOFF_DIR) && rm -f $(SIGNOFF_DIR)/failed $(SIGNOFF_DIR)/steps.log
 	@$(MAKE) --no-print-directory -j 2 signoff-step-tile-views signoff-step-engine-netlist
 	@if grep -qx tile-views $(SIGNOFF_DIR)/failed 2>/dev/null; then \
-	  $(call signoff-not-run,engine-final signoff-tile $(TILE_SIDE_STEPS) signoff-engine $(ENGINE_FLAT_STEPS) $(ENGINE_SIDE_STEPS) integration,tile-views); \
+	  $(call signoff-not-run,engine-final signoff-tile $(TILE_SIDE_STEPS) signoff-engine $(ENGINE_FLAT_STEPS) $(ENGINE_SIDE_STEPS) integration-power,tile-views); \
 	else \
 	  $(MAKE) --no-print-directory -j 3 signoff-step-engine-final signoff-step-signoff-tile signoff-tile-side; \
 	  if grep -qx engine-final $(SIGNOFF_DIR)/failed 2>/dev/null; then \
-	    $(call signoff-not-run,signoff-engine $(ENGINE_FLAT_STEPS) $(ENGINE_SIDE_STEPS) integration,engine-final); \
+	    $(call signoff-not-run,signoff-engine $(ENGINE_FLAT_STEPS) $(ENGINE_SIDE_STEPS) integration-power,engine-final); \
 	  else \
 	    $(MAKE) --no-print-directory -j 3 signoff-step-signoff-engine signoff-engine-flat signoff-engine-side; \
-	    $(MAKE) --no-print-directory signoff-step-integration; \
+	    $(MAKE) --no-print-directory signoff-step-integration-power; \
 	  fi; \
 	fi
 	@cat $(SIGNOFF_DIR)/steps.log

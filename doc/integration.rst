@@ -469,13 +469,17 @@ Supply
 
 The engine has one supply pair, VDD and VSS. Its grid has rails on M1 and M2 and straps on M5 to
 M9, and M8 and M9 carry only supply. Tile signals use M2 to M6 and the top's signals M2 to M7, so
-the block leaves no layer to the chip over its outline. The abstract obstructs M1 to M9 over the
-whole width from y = 0.979 um to 383.880 um, and the chip should treat the whole outline as a
+the block leaves no layer to the chip over its outline. The abstract obstructs M1 to M9 and the
+cut layers between them over the whole width from y = 0.979 um to 383.880 um, and the chip should treat the whole outline as a
 routing keep-out, the two thin strips at the south and north edges that the abstract leaves open
 included. The chip's signals reach the pins on M4 from outside the west and east edges, and the
 supply comes in from the bumps above M9.
 
-.. list-table:: Supply straps in the abstract LEF of Engine R7 (``flow/checks/port_map.tcl``)
+The grid's M9 straps run vertically, 1.6 um wide at a pitch of 10 um, 76 of each rail, and its M8
+straps horizontally (38 VDD, 39 VSS). The abstract gives as supply pins only the M9 straps that lie
+under a bump pad of their own rail, where the chip's bumps land:
+
+.. list-table:: Supply pins in the abstract LEF of Engine R7 (``flow/checks/port_map.tcl``)
    :header-rows: 1
    :widths: 12 10 22 16 40
 
@@ -486,24 +490,14 @@ supply comes in from the bumps above M9.
      - Centres (um)
    * - VDD
      - M9
-     - 76, vertical
-     - 1.6, 10
+     - 31, vertical
+     - 1.6, 10 and 40
      - x = 14.48 to 764.48
    * - VSS
      - M9
-     - 76, vertical
-     - 1.6, 10
-     - x = 9.48 to 759.48
-   * - VDD
-     - M8
-     - 38, horizontal
-     - 1.6, 10
-     - y = 8.08 to 378.08
-   * - VSS
-     - M8
-     - 39, horizontal
-     - 1.6, 10
-     - y = 3.08 to 383.08
+     - 30, vertical
+     - 1.6, 10 and 40
+     - x = 29.48 to 739.48
 
 The IR figure assumes the bump plan of the Engine floorplan document, section Bumps. Each rail has
 16 um bump pads on a 50 um grid centred on the die, with the VSS grid offset by half a pitch in

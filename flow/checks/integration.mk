@@ -33,11 +33,13 @@ cd $(INTEGRATION_ROOT) && $(2) >$(INTEGRATION_LOG)/$(1).log 2>&1; status=$$?; \
   if [ $$status -ne 0 ]; then echo "$(1): failed, see $(INTEGRATION_LOG)/$(1).log"; fi; exit $$status
 endef
 
-.PHONY: integration integration-latency integration-ports integration-scan integration-power \
+.PHONY: integration integration-layout integration-latency integration-ports integration-scan integration-power \
         integration-bumps integration-views integration-tests
 
-integration: integration-latency integration-ports integration-scan integration-power integration-bumps \
-  integration-views
+integration: integration-layout integration-power
+
+# everything but the power split, which reads the sign-off reports
+integration-layout: integration-latency integration-ports integration-scan integration-bumps integration-views
 
 # port registers' clock latency and port-path slack, one corner a session
 integration-latency: integration-latency-slow integration-latency-typical integration-latency-fast

@@ -155,22 +155,23 @@ foreach line [lsort -integer -index 0 [lsort -real -index 1 $lines]] {
   puts [lindex $line 2]
 }
 
-# supply straps of the LEF's VDD and VSS pins on the two top layers
+# supply straps of the LEF's VDD and VSS pins, on each layer that they use
 foreach net {VDD VSS} {
   set mterm [$master findMTerm $net]
   if {$mterm eq "NULL"} {
     puts "FAIL $lef has no supply pin $net"
     exit 1
   }
-  foreach layer {M8 M9} {
+  set layers [lsort -unique [lmap shape [shapes_of_mterm $mterm] {lindex $shape 0}]]
+  if {![llength $layers]} {
+    puts "FAIL $net has no shape in the LEF"
+    exit 1
+  }
+  foreach layer $layers {
     set boxes [lmap shape [shapes_of_mterm $mterm] {
       if {[lindex $shape 0] ne $layer} continue
       set shape
     }]
-    if {![llength $boxes]} {
-      puts "FAIL $net has no $layer shape in the LEF"
-      exit 1
-    }
     lassign [lindex $boxes 0] name xl yl xh yh
     set vertical [expr {($yh - $yl) > ($xh - $xl)}]
     set centres [lsort -integer -unique [lmap box $boxes {
