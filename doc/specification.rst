@@ -537,13 +537,15 @@ The SRAM clock pins are taken off the tree during its build and hung ahead of th
 drive them. Each region's register node drives its SRAMs through one buffer, while its registers sit
 behind the tap buffer and the leaf tree. In Engine R7 the eleven SRAM clock pins come at 463.0 to
 487.4 ps at SS, 83.0 ps ahead of the mean flop, and 59.8 ps ahead at FF (flat clock check). That
-offset gives the macro inputs hold margin. Only 257 hold buffers lie on the paths into 631 of the
-2,926 macro inputs (counted on Engine R7's final DEF), and the least hold slack at a macro input is
-+21.0 ps at FF. The paths into the macros are one register to the pin and can give up the setup
-(least slack +31.2 ps at SS), and the read data leaves the macro earlier, which helps the read path
-into the root registers. That path is the engine's worst at SS (+20.8 ps, from ``u_sram_w4`` to
-``u_weight_root.wt_data[41]``). These slacks come from Engine R7's sign-off and rest on the SRAM's
-typical-only Liberty with its 10% derate, so they are estimates.
+offset gives the macro inputs hold margin. Only 477 of the engine's 12,709 hold buffers fix paths
+at an SRAM pin, 463 of them on the write data from the pack registers (record
+``engine-r7-hold-buffers.rst``), and the least hold slack at a macro input is +21.0 ps at FF. The
+paths into the macros are one register to the pin and can give up the setup (least slack +31.2 ps
+at SS), and the read data leaves the macro earlier, which helps the read path into the root
+registers. That path is the engine's worst at SS (+20.8 ps, from ``u_sram_w4`` to
+``u_weight_root.wt_data[41]``). These slacks come from Engine R7 (record
+``engine-r7-sram-paths.rst``) and rest on the SRAM's typical-only Liberty with its 10% derate, so
+they are estimates.
 
 Power grid
 ----------

@@ -325,3 +325,12 @@ its 10% derate, so it is an estimate and is marked so.
      - 0
      - not run
      - fails everywhere: views optimistic by up to +18.3 ps (tile) and +54.6 ps (engine) at SS; record in engine-r7-view-check.rst
+   * - Engine R7 and Tile R8, make signoff in phases
+     - 03c68fc with the lanes of 8cc0b74 (build folder of 98121d7)
+     - ``make signoff`` and ``make views`` in a fresh clone on a finished build folder (no stage rebuilt), both sign-offs with ``--release``
+     - +20.8 (sign-off, estimate)
+     - 0
+     - +14.0 (FF)
+     - 0
+     - tile SIGNOFF PASS, 28 checks; engine SIGNOFF PASS, 30 checks (DRC 3,236 s at 12 jobs); view check failed, port map failed (mended in 3508a7a)
+     - 1 h 45 min; engine sign-off 54.2 min and 31.9 GB; machine peak 41.2 GB; record in engine-r7-make-signoff-phases.rst
