@@ -109,7 +109,7 @@ Open, or met with a weakness that the release keeps:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The CI test, called by `.ci/run`: the model's tests, the unit benches, the four-state RTL run, sign-off's lock, design, bench, coverage and mutant checks at both levels, the tile's flow to detailed placement with its floorplan and placement checks, and `signoff --early` on the placed tile and the engine's netlist. The steps run four at a time, each with its own log in `build/ci/logs`, and the log of every failed step is printed at the end. On a clean clone with these settings (commit d76e546) it took 18 min 16 s on a machine shared with other jobs (load average 15 to 35); the tile's flow through placement and the engine's mutants take about 13 minutes each |
+| `make ci` | The CI test, called by `.ci/run`: the model's tests, the unit benches, the four-state RTL run, sign-off's lock, design, bench, coverage and mutant checks at both levels, the tile's flow to detailed placement with its floorplan and placement checks, and `signoff --early` on the placed tile and the engine's netlist. The steps run four at a time, each with its own log in `build/ci/logs`, and the log of every failed step is printed at the end. `.ci/run` on a clean clone of commit 3508a7a with an empty HOME took 12 min 32 s on this machine with one two-thread job beside it (the tile's flow through placement 702 s, the engine's mutants 687 s), and 18 min 16 s on a clean clone of the same settings (d76e546) while other jobs kept the load average at 15 to 35 |
 | `make signoff` | Both levels from the sources to GDS, both sign-offs with `--release` (`SIGNOFF_FLAGS=` for a working run), every own check, the hand-off views, the view check and the integration figures, in three phases that each wait only for what they read. Each step's time and peak memory go to `build/signoff/steps.log`, and the target fails at the end if any step failed. From an empty build folder it is expected to take 5 h 7 min to 5 h 27 min: the tile 67 to 71 minutes, the engine's flow 3 h 4 min to 3 h 20 min, its sign-off with the own checks and views beside it 55 minutes (record `runs/engine-r7-make-signoff-phases.rst`, which ran the last phase on a finished build in 1 h 45 min). The machine held 41.2 GB at the peak, so nothing else may run beside it |
 | `make views` | The hand-off views in `build/views/ste_tile` and `build/views/ste_engine`, with `manifest.txt` and the verdicts of their checks in `checks.txt`. After `make signoff` it only prints those verdicts |
 | `make checks` | Flat timing and clock across the hierarchy, SLVT share, channels, tile utilization and sliced flops; `make checks-tests` runs each on a bad input |
