@@ -21,6 +21,10 @@ level, corner and mode: twelve layout sessions and twelve wrapper sessions, two 
 side, 10 min 3 s in all. A layout session of the engine took 84 to 90 s and 1.34 to 1.38 GB, one of
 the tile 51 to 60 s and 0.78 GB, a wrapper session 4 to 6 s and 0.22 GB.
 
+The phased ``make signoff`` of ``engine-r7-make-signoff-phases.rst`` ran the check again on the
+views that it wrote itself, on the layouts of the first from-empty run, with the same counts at
+every level, corner and mode (tile step 10.0 min, engine views and check 15.6 min).
+
 On a tile view with 25 ps added to both setup constraints of ``bc_valid``
 (``tests/checks/view_check_fault.sh``) the check fails with ``DIFF bc_valid func SS setup`` and the
 view's setup slack of that port drops from 450.28 ps to 425.28 ps, exactly the 25 ps added.
