@@ -334,3 +334,12 @@ its 10% derate, so it is an estimate and is marked so.
      - 0
      - tile SIGNOFF PASS, 28 checks; engine SIGNOFF PASS, 30 checks (DRC 3,236 s at 12 jobs); view check failed, port map failed (mended in 3508a7a)
      - 1 h 45 min; engine sign-off 54.2 min and 31.9 GB; machine peak 41.2 GB; record in engine-r7-make-signoff-phases.rst
+   * - Engine R7 and Tile R8, derated view trial
+     - fe46ee4 (trial scripts outside the repository, on the build of 21bc214)
+     - trial Liberty views from scaled library and SPEF copies, timed by the view check at SS
+     - not applicable
+     - not applicable
+     - not applicable
+     - 0
+     - not run
+     - tile 298 of 298 ports within 5 ps (+4.10 at most), engine 391 of 392 (``m_axis_tvalid`` +7.38); not taken; record in engine-r7-view-derate-trial.rst

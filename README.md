@@ -83,7 +83,9 @@ Open, or met with a weakness that the release keeps:
   at its outputs, and the insertion delay (542 ps) on `rst_n`. The engine's sign-off times the
   tiles through these views; the flat timing check, which does not, passes (setup +16.8 ps where
   sign-off reads +20.8 ps, hold +7.3 ps where it reads +14.0 ps). The integration notes give the
-  margins that the chip must add.
+  margins that the chip must add. Trial views written from derated library and SPEF copies agree
+  within 5 ps at the tile and on 391 of 392 engine ports at SS (record
+  `runs/engine-r7-view-derate-trial.rst`); they are not taken yet.
 - The mode SDCs of the views count their port budgets from the reference register at SS (late) and
   FF (early), so they are exact for setup at SS and hold at FF only.
 - The SRAM has only a typical Liberty. The engine's worst setup path at SS, the hold into the SRAMs,
