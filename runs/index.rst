@@ -343,3 +343,12 @@ its 10% derate, so it is an estimate and is marked so.
      - 0
      - not run
      - tile 298 of 298 ports within 5 ps (+4.10 at most), engine 391 of 392 (``m_axis_tvalid`` +7.38); not taken; record in engine-r7-view-derate-trial.rst
+   * - Release 1.0, release run
+     - 855ffff
+     - ``make signoff`` from an empty build folder in a fresh clone, run alone, both sign-offs with ``--release``, then ``make views``
+     - +20.8 (sign-off, estimate)
+     - 0
+     - +14.0 (FF)
+     - 0
+     - tile SIGNOFF PASS, 28 checks; engine SIGNOFF PASS, 30 checks; every figure equal to 21bc214; view check failed
+     - 6 h 32 min; every own check passes; machine peak 38.6 GB; record in release-1.0.rst

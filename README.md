@@ -17,19 +17,17 @@ design review are in `doc/`. Chip integration starts from the integration notes.
 
 ## Release
 
-The candidate for release 1.0 is Engine R7 with Tile R8. Both levels read SIGNOFF PASS inside one
-`make signoff` from an empty build folder in a fresh clone of commit 21bc214 (record
-`runs/engine-r7-release2.rst`), and every own check passed there. The figures below come from that
-build unless a row says otherwise.
+Release 1.0 is commit 855ffff, Engine R7 with Tile R8. Its release run, `make signoff` and then
+`make views` in a fresh clone with an empty build folder, run alone, ended with SIGNOFF PASS at both
+levels under `--release` (the tile with 28 checks, the engine with 30), every own check passing, the
+views and their manifest written, and the view check failing at both levels (record
+`runs/release-1.0.rst`). The release is signed off at sign-off's bars and not at the view check's,
+which stays open (below). Every figure of both sign-off reports and every own check equals that of
+the earlier from-empty build of 21bc214, the RTL simulation time aside.
 
-The release run itself has not been run yet. It is one `make signoff` in a fresh clone of the
-release commit with an empty build folder, run alone, which now runs both sign-offs with
-`--release`, writes the hand-off views and runs the view check (see Building). The release is not
-signed off until that run ends with SIGNOFF PASS at both levels and every step passing. On the
-build of 21bc214, with the locked limits that now hold the outline goals, both levels read SIGNOFF
-PASS with `--release`: the tile with 28 checks and the engine with 30 (record
-`runs/engine-r7-release-bars.rst`). The view check, new in `make signoff`, fails on these views
-(see below), so the release run will end with that step failed.
+The run took 6 h 32 min, against the aim of 5 h 30 min: the machine ran 20 to 35% slower per core
+than in the runs that set the expected times (the same work, with the same router counts, took 20
+to 24% more CPU time).
 
 ## Targets and results
 
@@ -61,7 +59,7 @@ sign-off derates by 10%, or on the 4 mW a macro that the power check adds to it 
 | DRC, LVS | clean | 0 violations, 0 shorts, 0 of 61,714 nets open | Engine R7 sign-off |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | engine 98.8% and 98.1%; 28 of 30 and 20 of 20 | Engine R7 sign-off |
 
-Every figure above comes from the from-empty build of commit 21bc214. The analyses
+Every figure above comes from the release run of commit 855ffff (record `runs/release-1.0.rst`), and equals that of the from-empty build of commit 21bc214. The analyses
 (`runs/engine-r7-sram-paths.rst`, `runs/engine-r7-hold-buffers.rst`) and the outline goals were run
 on that build with the scripts of the commit that added their records.
 
@@ -75,7 +73,8 @@ the phased `make signoff` of 03c68fc on the same layouts (record
 the SLVT share, the channels, the sliced flops, the tile's floorplan and clock tree.
 
 Open, or met with a weakness that the release keeps:
-- The release run (above) has not been run, so release 1.0 is not signed off yet.
+- The release run took 6 h 32 min, not the 5 h 30 min aimed at, on a machine 20 to 35% slower per
+  core than when the expected times (5 h 7 min to 5 h 27 min) were measured.
 - The view check fails at both levels, every corner and both modes (record
   `runs/engine-r7-view-check.rst`, row `view-check` in `signoff/pending`). The Liberty views leave
   the 5% derates out of their setup and hold arcs and have one late clock-to-output arc, so they are
@@ -112,7 +111,7 @@ Open, or met with a weakness that the release keeps:
 | Command | What it does |
 |---|---|
 | `make ci` | The CI test, called by `.ci/run`: the model's tests, the unit benches, the four-state RTL run, sign-off's lock, design, bench, coverage and mutant checks at both levels, the tile's flow to detailed placement with its floorplan and placement checks, and `signoff --early` on the placed tile and the engine's netlist. The steps run four at a time, each with its own log in `build/ci/logs`, and the log of every failed step is printed at the end. `.ci/run` on a clean clone of commit 3508a7a with an empty HOME took 12 min 32 s on this machine with one two-thread job beside it (the tile's flow through placement 702 s, the engine's mutants 687 s), and 18 min 16 s on a clean clone of the same settings (d76e546) while other jobs kept the load average at 15 to 35 |
-| `make signoff` | Both levels from the sources to GDS, both sign-offs with `--release` (`SIGNOFF_FLAGS=` for a working run), every own check, the hand-off views, the view check and the integration figures, in three phases that each wait only for what they read. Each step's time and peak memory go to `build/signoff/steps.log`, and the target fails at the end if any step failed. From an empty build folder it is expected to take 5 h 7 min to 5 h 27 min: the tile 67 to 71 minutes, the engine's flow 3 h 4 min to 3 h 20 min, its sign-off with the own checks and views beside it 55 minutes (record `runs/engine-r7-make-signoff-phases.rst`, which ran the last phase on a finished build in 1 h 45 min). The machine held 41.2 GB at the peak, so nothing else may run beside it |
+| `make signoff` | Both levels from the sources to GDS, both sign-offs with `--release` (`SIGNOFF_FLAGS=` for a working run), every own check, the hand-off views, the view check and the integration figures, in three phases that each wait only for what they read. Each step's time and peak memory go to `build/signoff/steps.log`, and the target fails at the end if any step failed. From an empty build folder it is expected to take 5 h 7 min to 5 h 27 min: the tile 67 to 71 minutes, the engine's flow 3 h 4 min to 3 h 20 min, its sign-off with the own checks and views beside it 55 minutes (record `runs/engine-r7-make-signoff-phases.rst`, which ran the last phase on a finished build in 1 h 45 min). The release run (record `runs/release-1.0.rst`), on a machine 20 to 35% slower per core, took 6 h 32 min: the tile to its views 87.0 minutes, the engine's flow 4 h 10 min, the last phase 55 minutes. The machine held 41.2 GB at the peak, so nothing else may run beside it |
 | `make views` | The hand-off views in `build/views/ste_tile` and `build/views/ste_engine`, with `manifest.txt` and the verdicts of their checks in `checks.txt`. After `make signoff` it only prints those verdicts |
 | `make checks` | Flat timing and clock across the hierarchy, SLVT share, channels, tile utilization and sliced flops; `make checks-tests` runs each on a bad input |
 | `make integration` | The measured tables of the integration notes |
