@@ -10,7 +10,8 @@ pair that is fed from bumps over the block. The ports, registers and packet form
 Antakya-STE interface, and the floorplan is derived in the Engine floorplan document.
 
 Every figure in these notes comes from the signed-off build, Engine R7 with Tile R8, and names
-that run. The measured tables are printed by the scripts that ``flow/checks/integration.mk``
+that run. The release run of release 1.0 (commit 855ffff, record ``runs/release-1.0.rst``) printed
+the same integration figures, file paths aside. The measured tables are printed by the scripts that ``flow/checks/integration.mk``
 runs, so they can be printed again from any other build (see Measuring the figures).
 
 Pins
