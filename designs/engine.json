@@ -50,6 +50,7 @@
       "+test=corners",
       "+test=stalls",
       "+test=malformed",
+      "+test=bank_wait",
       "+test=apb",
       "+test=resets_traffic",
       "+test=resets_handshake",

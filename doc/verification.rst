@@ -38,6 +38,10 @@ between two swaps of its tile) is active in every run.
    * - ``malformed``
      - Every malformed packet kind followed by a good packet, weight, parameter and scale packets
        during a layer, and START during a WEIGHTS packet.
+   * - ``bank_wait``
+     - A FEATURES and a LATENTS packet of one data beat whose header finds both banks full, before
+       START and during a run, each followed at once by a SCALES packet that must go in at full
+       rate, then a run on bank A, at which both short packets aimed.
    * - ``apb``
      - Every register, byte strobes, W1C, ``apb_pslverr``, the interrupt, and START and register
        accesses while a layer runs.
@@ -47,12 +51,13 @@ between two swaps of its tile) is active in every run.
        layer-tile that reloads only WEIGHTS.
    * - ``resets_handshake``
      - Each reset alone in each cycle of a start and of a status transfer, one start per write
-       and a whole status, and an access in the first cycle after each reset.
+       and a whole status, an access in the first cycle after each reset, and BUSY read across and
+       right after an APB reset released at 20 phases of ``pclk`` while a run waits for its input.
    * - ``resets_minimum``
      - Both resets together at their minimum length from a random state, followed by a checked
        layer-tile that reloads only SCALES.
 
-The nine runs took 31 s together as measured on this machine, against the limit of 40 s.
+Each run must end within sign-off's limit of 40 s.
 
 Other runs
 ----------

@@ -100,21 +100,17 @@ views-finish:
 	@touch $(VIEWS_OUT)/views.done
 
 # Mode SDCs: write_sdc at the slow and the fast corner of the final database, merged by views_sdc.py
-# into one file with every port budget as a number. Shift mode counts from the functional mode's
-# reference registers, as sign-off's shift sessions do: with test_mode held at 1 the kit's ICG passes
-# no clock edge in OpenSTA, so a shift session's own mean arrival leaves out every gated register.
+# into one file with every port budget as a number.
 VIEWS_SDC_ENV = VIEWS_LEVEL=$(1) VIEWS_MODE=$(2) VIEWS_CORNER=$(3) VIEWS_TILE_LIBS=$(TILE_RESULTS) \
                 VIEWS_ODB=$(4)/6_final.odb VIEWS_SPEF=$(4)/6_final.spef \
                 VIEWS_RAW=$(VIEWS_WORK)/$(1)_$(2)_$(3).sdc VIEWS_LATENCY=$(VIEWS_WORK)/$(1)_$(2)_$(3).latency
-VIEWS_SHIFT_NOTE = Shift mode counts from the functional mode's reference registers, because with test_mode \
-                   at 1 OpenSTA sees no clock edge through the kit's clock gates.
 define views_sdc
 	$(call views_session,$(1)_$(2)_slow,env $(call VIEWS_SDC_ENV,$(1),$(2),slow,$(3)) $(VIEWS_OR) flow/scripts/views_sdc.tcl)
 	$(call views_session,$(1)_$(2)_fast,env $(call VIEWS_SDC_ENV,$(1),$(2),fast,$(3)) $(VIEWS_OR) flow/scripts/views_sdc.tcl)
 	$(PYTHON) flow/scripts/views_sdc.py --design ste_$(1) --mode $(2) --source $(3)/6_final.odb \
-	  --slow $(VIEWS_WORK)/$(1)_$(2)_slow.sdc --slow-latency $(VIEWS_WORK)/$(1)_func_slow.latency \
-	  --fast $(VIEWS_WORK)/$(1)_$(2)_fast.sdc --fast-latency $(VIEWS_WORK)/$(1)_func_fast.latency \
-	  $(if $(filter shift,$(2)),--note "$(VIEWS_SHIFT_NOTE)") --out $(VIEWS_OUT)/ste_$(1)/ste_$(1)_$(2).sdc
+	  --slow $(VIEWS_WORK)/$(1)_$(2)_slow.sdc --slow-latency $(VIEWS_WORK)/$(1)_$(2)_slow.latency \
+	  --fast $(VIEWS_WORK)/$(1)_$(2)_fast.sdc --fast-latency $(VIEWS_WORK)/$(1)_$(2)_fast.latency \
+	  --out $(VIEWS_OUT)/ste_$(1)/ste_$(1)_$(2).sdc
 endef
 
 # The tile's Liberty views are the ones that the engine was built with (tile-views, one corner a

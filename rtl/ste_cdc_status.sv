@@ -100,8 +100,10 @@ module ste_cdc_status (
   end
 
   // Busy level, held until the done has reached pclk
+  // Only the core reset clears it, because it describes the core, whose layer goes on through an
+  // APB reset.
   always_ff @(posedge clk) begin
-    if (clear) begin
+    if (!rst_n) begin
       busy_level <= 1'b0;
     end else begin
       busy_level <= layer_busy | pending_done | (request & status_done);

@@ -177,7 +177,8 @@ module ste_input_stream (
   logic        last_data;
   logic        data_beat;
 
-  assign can_take = state == S_IDLE || state == S_DATA || state == S_DROP;
+  // A packet that waits for a bank has ended if the beat held behind its header carries tlast.
+  assign can_take = state == S_IDLE || state == S_DATA || state == S_DROP || (state == S_WAIT && beat_last);
   assign take = beat_present & can_take;
   assign last_data = remaining == 12'd1;
   assign data_beat = take & (state == S_DATA);
@@ -208,7 +209,7 @@ module ste_input_stream (
   logic complete_now;
 
   assign header_take = take & (state == S_IDLE) & beat_head & header_accepted;
-  assign ends_now = take & beat_last & (state != S_WAIT) & (state != S_DRAIN);
+  assign ends_now = take & beat_last;
   assign finish_now = ends_now & (dequant_pending == 4'd0) & !(data_beat & packet_latents);
   assign finish = ((state == S_DRAIN) & (dequant_pending == 4'd0)) | finish_now;
   assign complete_now = complete | (data_beat & beat_last & last_data);
@@ -267,7 +268,10 @@ module ste_input_stream (
         end
       end
       S_WAIT: begin
-        if (!bank_full[bank_sel]) begin
+        if (take) begin
+          error_next[ERR_SHORT] = 1'b1;
+          state_next = S_IDLE;
+        end else if (!bank_full[bank_sel]) begin
           state_next = S_DATA;
         end
       end
@@ -287,7 +291,10 @@ module ste_input_stream (
       complete <= 1'b0;
     end else begin
       state <= state_next;
-      ready <= state_next == S_IDLE || state_next == S_DATA || state_next == S_DROP;
+      // A tlast beat that arrives as its header finds the bank full is taken in the next cycle, so
+      // tready stays high for the packet behind it.
+      ready <= state_next == S_IDLE || state_next == S_DATA || state_next == S_DROP
+            || (state_next == S_WAIT && transfer && s_axis_tlast);
       stream_err <= error_next;
       if (finish) begin
         complete <= 1'b0;

@@ -1021,6 +1021,49 @@ module ste_engine_tb;
     end
   endtask
 
+  // A FEATURES or LATENTS packet that ends while both banks are full ends at its tlast beat with
+  // ERR_SHORT, writes nothing, and the packet behind it goes in at full rate. The port checker fails
+  // any cycle in which tready is low at that packet. Both short packets aim at bank A, which the
+  // run then reads as it was filled.
+  task automatic test_bank_wait();
+    logic [31:0] cycles;
+    logic [31:0] status;
+    int scales;
+    load_case("workload");
+    scales = find_packet(KIND_SCALES);
+    check_id();
+    reg_write(REG_IRQ_EN, CLEARABLE);
+    arm_watchdog(100000, "the weight set and two inputs");
+    push_weight_set();
+    push_input(0);
+    push_input(1);
+    expect_clean("the weight set and two inputs");
+
+    // header and tlast beat back to back, so the tlast beat is in the pin register as the
+    // header finds both banks full
+    push_beat(header_beat(KIND_FEATURES, 1156, 1'b0), -1);
+    push_beat(data_beat(1'b1), -1);
+    push_packet(scales);
+    expect_error(ERR_SHORT, "FEATURES of one data beat with both banks full");
+    expect_clean("SCALES after a short FEATURES with both banks full");
+    push_beat(header_beat(KIND_LATENTS, 2312, 1'b0), -1);
+    push_beat(data_beat(1'b1), -1);
+    push_packet(scales);
+    expect_error(ERR_SHORT, "LATENTS of one data beat with both banks full");
+    expect_clean("SCALES after a short LATENTS with both banks full");
+
+    // the same during a run, before its first bank is released
+    expect_outputs(0, LAYER_BEATS);
+    start_run(1);
+    wait_status(BUSY, BUSY, 200.0, "START of the run on bank A", status);
+    push_beat(header_beat(KIND_FEATURES, 1156, 1'b0), -1);
+    push_beat(data_beat(1'b1), -1);
+    push_packet(scales);
+    expect_error(ERR_SHORT | ERR_BUSY, "FEATURES of one data beat and SCALES during a run with both banks full");
+    wait_outputs(60000, "the run on bank A");
+    expect_done("run on bank A", cycles);
+  endtask
+
   task automatic test_apb();
     logic [31:0] data;
     logic [31:0] status;
@@ -1362,6 +1405,39 @@ module ste_engine_tb;
     clear_status();
   endtask
 
+  // presetn low for 50 ns less early, released early ns before a pclk edge, while a run waits for
+  // its input. The STATUS read starts inside the reset and waits for apb_pready, or starts in the
+  // first pclk cycle after apb_pready rises. BUSY must read 1 either way.
+  task automatic apb_reset_busy(input real early, input bit during);
+    logic [31:0] status;
+    logic slverr;
+    string what;
+    if (during) begin
+      what = $sformatf("STATUS read across an APB reset released %0.2f ns before a pclk edge", early);
+    end else begin
+      what = $sformatf("STATUS read right after an APB reset released %0.2f ns before a pclk edge", early);
+    end
+    arm_watchdog(20000, what);
+    @(posedge pclk);
+    presetn = 1'b0;
+    fork
+      begin
+        #(5.0 * PCLK_PERIOD_NS - early);
+        presetn = 1'b1;
+      end
+      if (during) begin
+        apb_access(1'b0, REG_STATUS, 32'h0, 4'h0, 1'b0, status, slverr);
+      end else begin
+        wait (presetn === 1'b1);
+        wait (apb_pready === 1'b1);
+        apb_access(1'b0, REG_STATUS, 32'h0, 4'h0, 1'b1, status, slverr);
+      end
+    join
+    if (status !== BUSY) begin
+      fail($sformatf("%s: 0x%08h, expected BUSY alone", what, status));
+    end
+  endtask
+
   task automatic test_resets_handshake();
     logic [31:0] status;
     logic [31:0] data;
@@ -1408,6 +1484,13 @@ module ste_engine_tb;
     start_run(1);
     settle_ns(300.0);
     expect_reg(REG_STATUS, BUSY, "START after a packet taken across a core reset");
+
+    // BUSY through an APB reset while that run waits for its input, in the first read after the
+    // release, with the release swept over the pclk period
+    for (real early = 0.25; early < PCLK_PERIOD_NS; early += 0.5) begin
+      apb_reset_busy(early, 1'b1);
+      apb_reset_busy(early, 1'b0);
+    end
     core_reset(RESET_MIN_NS);
     wait_status(BUSY, 32'h0, 1000.0, "core reset of a waiting run", status);
     clear_status();
@@ -1600,6 +1683,7 @@ module ste_engine_tb;
       "corners": test_single_case("corners");
       "stalls": test_stalls();
       "malformed": test_malformed();
+      "bank_wait": test_bank_wait();
       "apb": test_apb();
       "resets_traffic": test_resets_traffic();
       "resets_handshake": test_resets_handshake();

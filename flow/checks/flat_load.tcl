@@ -88,27 +88,3 @@ if {[llength $bare]} {
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-
-# Shift mode holds test_mode at 1, and OpenSTA then passes no clock edge through an ICG, which
-# would leave every gated flop untimed. The case analysis on test_mode is replaced by a false
-# path from it, which is exact as long as test_mode reaches nothing but ICG test enables, so
-# that is checked. The SDC's port budgets were already set against the mean of the ungated
-# flops alone.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports test_mode]
-  set_false_path -from [get_ports test_mode]
-  set other_loads {}
-  set enables 0
-  foreach pin [get_fanout -from [get_ports test_mode] -flat -endpoints_only] {
-    if {[get_property $pin lib_pin_name] eq "SE" && [string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      incr enables
-    } else {
-      lappend other_loads [get_full_name $pin]
-    }
-  }
-  puts "flat load: test_mode case analysis replaced by a false path, it reaches $enables ICG test enables"
-  if {[llength $other_loads]} {
-    puts "FAIL test_mode also reaches [llength $other_loads] other pins: [lrange $other_loads 0 4]"
-    exit 1
-  }
-}

@@ -28,27 +28,6 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
-# With test_mode held at 1, OpenSTA passes only the falling clock edge through an ICG, and every
-# gated flop drops out of shift mode. As in the flat timing check, the case analysis on test_mode
-# becomes a false path from it, which is exact while test_mode reaches only ICG test enables and
-# the tiles' test_mode pins (inside a tile it reaches only ICG test enables, which the flat check
-# shows). The port's own paths to those pins are then not timed in shift mode.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports test_mode]
-  set_false_path -from [get_ports test_mode]
-  set enables 0
-  foreach pin [get_fanout -from [get_ports test_mode] -flat -endpoints_only] {
-    set cell [get_property [get_cells -of_objects $pin] ref_name]
-    set pin_name [get_property $pin lib_pin_name]
-    if {!($pin_name eq "SE" && [string match ICG* $cell]) && !($pin_name eq "test_mode" && $cell eq "ste_tile")} {
-      puts "FAIL test_mode also reaches [get_full_name $pin]"
-      exit 1
-    }
-    incr enables
-  }
-  puts "sram paths: test_mode case analysis replaced by a false path, it reaches $enables ICG test enables and tile pins"
-}
-
 set srams [get_cells -quiet -filter "ref_name == $sram_cell" *]
 if {![llength $srams]} {
   puts "FAIL no $sram_cell instance in $engine_odb"

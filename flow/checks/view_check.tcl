@@ -80,17 +80,6 @@ proc strictly {label script} {
   }
 }
 
-# Shift mode holds test_mode at 1, and OpenSTA then passes no clock edge through an ICG, which
-# leaves every gated flop untimed. Both sides replace that case analysis with a false path from
-# test_mode, as the flat timing check does, so that the gated flops' port paths are compared.
-proc open_clock_gates {} {
-  global mode
-  if {$mode eq "shift"} {
-    unset_case_analysis [get_ports test_mode]
-    set_false_path -from [get_ports test_mode]
-  }
-}
-
 # {port direction setup hold} for every port but the clock sources, "-" where no path is timed
 proc port_slacks {} {
   set sources {}
@@ -216,7 +205,6 @@ if {$side eq "layout"} {
     read_sdc $sdc
   }
   write_sdc -no_timestamp $work/${level}_$mode.sdc
-  open_clock_gates
 
   # Budgets count from a register clock pin inside the block. Its arrivals at this corner let
   # the wrapper give the same budgets as plain numbers.
@@ -358,7 +346,6 @@ puts "view check: $label, wrapper constraints from $wrapper_sdc, $resolved budge
 strictly "wrapper constraints" {
   read_sdc $work/wrapper.sdc
 }
-open_clock_gates
 
 # layout against view, port by port
 foreach row [port_slacks] {
