@@ -335,8 +335,9 @@ Resets
 
 Each reset must be held for at least 40 ns (four ``pclk`` periods) with both clocks running. That
 length covers the reset's own two-flop synchronizer and the round trip through the other domain's
-synchronizer. The resets may be asserted in any order and together. After ``rst_n`` the weights
-must be loaded again (a complete WEIGHTS, PARAMS or SCALES packet) before a START is accepted.
+synchronizer. The resets may be asserted in any order and together. After ``rst_n`` a START is
+refused until a WEIGHTS, PARAMS or SCALES packet has been received whole, and a packet that the
+reset cut must itself be sent again whole before START (step 1 of the programming sequence).
 After ``presetn`` alone a run in progress continues, and software should wait for STATUS.BUSY to
 fall before it writes START. The full behaviour of each reset is in the Antakya-STE interface,
 section Clocks and resets.
@@ -344,7 +345,10 @@ section Clocks and resets.
 Programming sequence
 --------------------
 
-1. Send the WEIGHTS, PARAMS and SCALES packets of the layer on the input stream.
+1. Send the WEIGHTS, PARAMS and SCALES packets of the layer on the input stream. The three kinds
+   share one weights-valid flag, so a packet that was cut (ERR_SHORT, ERR_LONG or a core reset)
+   must be sent again whole before START. Otherwise a complete packet of another kind sets the flag,
+   and the START runs on the data that the cut packet left.
 2. Send the first input tile as a FEATURES or LATENTS packet.
 3. Write TILES with the number of layer-tiles to run, enable the interrupts in IRQ_EN, and write
    START.
@@ -427,9 +431,10 @@ arc. The arcs that this gives are listed below, and they are the same at the thr
      - none (unused inputs, see the interface)
 
 The flow mode sets false paths from ``scan_en`` and ``test_mode`` and a false setup path from
-``scan_in``, so those arcs are missing from the engine's views. Shift mode times them at sign-off
-against the 2.0 ns budget of every port, so a chip that delivers the test pins within 2.0 ns of the
-shift clock's reference meets them. The tile's views, whose SDC keeps those paths in the flow mode,
+``scan_in``, so those arcs are missing from the engine's views. Shift mode times ``scan_en`` and
+``scan_in`` at sign-off against the 2.0 ns budget of every port, so a chip that delivers them within
+2.0 ns of the shift clock's reference meets them. ``test_mode`` is cut by a false path in shift mode
+and held at 0 in functional mode, so it must be settled before the first shift clock. The tile's views, whose SDC keeps those paths in the flow mode,
 have setup and hold on every input (``scan_en``, ``test_mode`` and ``scan_in`` among them) and clock
 to output on ``ga_data``, ``ga_valid`` and ``scan_out``.
 

@@ -7,8 +7,8 @@ scales as packets, streams input tiles into two ping-ponged banks, writes START 
 the results from the output stream. This document gives everything that is visible at the ports and
 registers. The arithmetic and the schedule are in the Antakya-STE specification.
 
-``N`` below is CIN_PER_TILE, the number of input channels that a tile multiplies per cycle (8 in the
-built design, 6 or 7 allowed).
+``N`` below is CIN_PER_TILE, the number of input channels that a tile multiplies per cycle (6 in the
+built design, 7 or 8 allowed).
 
 Ports
 -----
@@ -169,19 +169,24 @@ register has a synchronous reset, and every clock gate is held open while its do
      - The core, the tiles, the input and output streams and the clock side of both crossings return
        to their reset state. ``s_axis_tready`` is low from the second ``clk`` edge after ``rst_n``
        falls until the second edge after it rises. A layer in progress is abandoned and its output
-       is not completed. The weight SRAMs, the tile parameters and the dequantizer scales keep their
+       is not completed. ``m_axis_tvalid`` is low from the third ``clk`` edge after ``rst_n``
+       falls (a beat can still be taken at that edge), and the beats up to it are beats of the
+       abandoned layer. The weight SRAMs, the tile parameters and the dequantizer scales keep their
        contents, but the weights-valid flag is cleared, so a START needs a new complete WEIGHTS,
-       PARAMS or SCALES packet first. Both input banks are empty. The APB side sees the reset
-       through its synchronized copy, withdraws a start in flight, forgets the done it expected and
-       sets STATUS.CORE_RESET.
+       PARAMS or SCALES packet first (see Weights-valid flag for a packet that the reset cut). Both
+       input banks are empty. The APB side sees the reset through its synchronized copy, withdraws
+       a start in flight and forgets the done it expected. It sets STATUS.CORE_RESET when ``rst_n``
+       is asserted while the APB block is out of reset, and a core reset that is already asserted
+       when ``presetn`` is released sets nothing.
    * - ``presetn``
      - 40 ns (four ``pclk`` periods)
-     - The APB registers return to their reset values, and ``apb_irq`` falls. A layer in progress
-       continues. STATUS.BUSY follows the core's busy state through a synchronizer, so START is
-       refused while that layer runs, and its completion is not reported as DONE because the APB
-       block did not send its start. Error bits that the core sends after the reset are reported.
-       The core sees the reset through its synchronized copy and returns its side of both
-       crossings to idle.
+     - The APB registers return to their reset values, and ``apb_irq`` falls. The core sees the
+       reset through its synchronized copy and returns its side of both handshakes to idle. Error
+       bits that arise before the core sees ``presetn`` released are lost, and later ones are
+       reported. A layer in progress continues. The core's busy state is cleared only by
+       ``rst_n``, so STATUS.BUSY follows it from the first access after the release and START is
+       refused while that layer runs. Its completion is not reported as DONE, because the APB
+       block did not send its start.
 
 The minimum length covers the two-flop synchronizer of the reset in its own domain and the round
 trip through the other domain's synchronizer, so that a reset of one side alone never repeats a
@@ -191,8 +196,9 @@ and at any time.
 Register map
 ------------
 
-All registers are in the ``pclk`` domain. An access to an unmapped offset returns 0 and asserts
-``apb_pslverr``. Writes honour ``apb_pstrb``. Writes to read-only fields are ignored.
+All registers are in the ``pclk`` domain. Bits that the table does not name read 0 and ignore
+writes. An access to an unmapped offset returns 0 and asserts ``apb_pslverr``. Writes honour
+``apb_pstrb``. Writes to read-only fields are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -223,11 +229,12 @@ All registers are in the ``pclk`` domain. An access to an unmapped offset return
    * - 0x010
      - IRQ_EN
      - RW
-     - Bit positions as STATUS [14:1]. Reset value 0.
+     - [1] and [14:7], as in STATUS. Reset value 0.
    * - 0x014
      - CYCLES
      - RO
-     - ``clk`` cycles of the worst layer-tile of the last completed run. Reset value 0.
+     - ``clk`` cycles of the worst layer-tile of the last run whose DONE was reported. Reset
+       value 0.
 
 ``apb_irq`` is the registered OR of ``STATUS[14:1] & IRQ_EN[14:1]``. It rises one ``pclk`` cycle
 after the status bit is set and falls one cycle after the bit or its enable is cleared.
@@ -243,8 +250,19 @@ ERR_START is set. Otherwise TILES is copied into a shadow register, BUSY rises, 
 to ``clk`` by a four-phase handshake. The core checks it again when it takes it. If the
 weights-valid flag is clear or TILES is 0, the core refuses it, the answer returns on the handshake's
 acknowledge, and the APB side sets ERR_START and clears BUSY. Otherwise the core runs TILES
-layer-tiles and returns DONE with CYCLES at the end. The core's start takes about three ``pclk``
-and three ``clk`` cycles after the write.
+layer-tiles and returns DONE with CYCLES at the end.
+
+The request rises at the ``pclk`` edge after the one that completes the write. We count ``clk``
+edges from the first at which the core's synchronizer samples it high, which is the first ``clk``
+edge after it rises or, if that flop resolves late, the next one. At the third edge the core locks
+out configuration packets, so a WEIGHTS, PARAMS or SCALES header that crosses the port at that edge
+or later is dropped with ERR_BUSY. At the fourth edge the core takes the start and checks the
+weights-valid flag and TILES. A WEIGHTS, PARAMS or SCALES packet whose header crossed by the second
+edge has set the flag in time only if its ``s_axis_tlast`` beat also crossed by the second edge, and
+otherwise the START is refused with ERR_START. If the core refuses the start, the lock ends at the
+fourth edge. With ``pclk`` at 100 MHz and ``clk`` at 1.0 GHz the second edge comes 11 to 13 ns after
+the write and the take 13 to 15 ns after it, so a packet that ends 11 ns after the write is in
+before the take and one that ends 15 ns after it is not.
 
 Each write of START gives at most one run. A core reset during the handshake withdraws the request,
 and the run either has not started or is abandoned by that reset. An APB reset during the handshake
@@ -329,19 +347,24 @@ FEATURES and LATENTS packets fill the two input banks in turn, bank A first afte
 packet that ends correctly marks its bank full one cycle after its last beat. A bank is released
 when the layer-tile that reads it has issued its last activation read. While the next bank to fill
 is still full, the input stream takes the header of the next FEATURES or LATENTS packet and at most
-one data beat, then holds ``s_axis_tready`` low until the bank is released. Weights, parameters and
-scales never wait for a bank.
+one data beat, then holds ``s_axis_tready`` low until the bank is released. If that data beat carries
+``s_axis_tlast``, the packet is dropped there with ERR_SHORT, nothing is written, and
+``s_axis_tready`` stays high, so the next packet goes in at full rate. Weights, parameters and scales
+never wait for a bank.
 
 The input stream takes a beat in every cycle, within a packet and across packet boundaries.
-``s_axis_tready`` falls only while a packet waits for a bank, for the few cycles after the last beat
-of a LATENTS packet in which the dequantizer empties, and during a core reset. Gaps in
-``s_axis_tvalid`` are allowed anywhere.
+``s_axis_tready`` falls only while a packet waits for a bank, while the dequantizer empties after a
+LATENTS packet, and during a core reset. After the last beat of a correct LATENTS packet one more
+beat can cross at the next edge, and ``s_axis_tready`` is then low for four ``clk`` cycles. After a
+malformed LATENTS packet it is low for four cycles at most. Gaps in ``s_axis_tvalid`` are allowed
+anywhere.
 
 Malformed packets
 ~~~~~~~~~~~~~~~~~
 
 Each case below sets its STATUS bit (through the next status transfer) and drops every beat up to
-and including the next ``s_axis_tlast``. Beats are taken at full rate while dropped.
+and including the next ``s_axis_tlast``. Beats are taken at full rate while dropped. A packet sets
+one error: ERR_KIND, else ERR_LEN, else ERR_BUSY, else ERR_SHORT or ERR_LONG.
 
 .. list-table::
    :header-rows: 1
@@ -358,11 +381,14 @@ and including the next ``s_axis_tlast``. Beats are taken at full rate while drop
      - Nothing is written.
    * - ``s_axis_tlast`` before the last data beat, or on the header
      - ERR_SHORT
-     - The beats before it were written. A FEATURES or LATENTS bank is not marked full. A WEIGHTS,
-       PARAMS or SCALES packet leaves the weights-valid flag clear.
+     - Each 256-bit word, or SCALES beat, that is complete with the beat carrying
+       ``s_axis_tlast`` is written, that beat included, and a partly filled word is not. A FEATURES
+       or LATENTS bank is not marked full. A WEIGHTS, PARAMS or SCALES packet leaves the
+       weights-valid flag clear.
    * - No ``s_axis_tlast`` on the last data beat
      - ERR_LONG
-     - As for a short packet. The extra beats are dropped.
+     - Every data beat is written, and the extra beats are dropped. The bank and the weights-valid
+       flag are left as for a short packet.
    * - First beat after a ``s_axis_tlast`` or a reset is not a header
      - ERR_NOHDR
      - This is the tail of a packet cut by a core reset, or a framing fault upstream.
@@ -370,16 +396,25 @@ and including the next ``s_axis_tlast``. Beats are taken at full rate while drop
      - ERR_BUSY
      - Nothing is written. The running layer is not disturbed.
 
+For ERR_BUSY a run is active from the core's lock of its START (see Starting a run) until the third
+``clk`` edge after its last output beat is taken. A START that the core refuses counts as a run from
+its lock to its take. A header that crosses the port at the first edge of that span is dropped, and
+one that crosses at the last edge is taken. A header is checked in the ``clk`` cycle after it
+crosses, or when it leaves the port register if it was held there while a LATENTS packet drained.
+
 A core reset cuts a packet at the beat where it lands. The tail of that packet then arrives with no
 header and is dropped with ERR_NOHDR. ``s_axis_tuser[0]`` on a beat inside a packet is ignored.
 
 Weights-valid flag
 ~~~~~~~~~~~~~~~~~~
 
-The core keeps a flag that is cleared by a core reset and by every accepted WEIGHTS, PARAMS or SCALES
-header, and set when such a packet ends correctly. A START that arrives while the flag is clear is
-refused with ERR_START. A START written while a weight packet is still being received is therefore
-never run on a half-written weight set.
+The core keeps a flag that is cleared by a core reset and by every WEIGHTS, PARAMS or SCALES header
+that is not dropped with ERR_KIND, ERR_LEN or ERR_BUSY, and set when such a packet ends correctly. A
+START that arrives while the flag is clear is refused with ERR_START. A START written while a weight
+packet is still being received is therefore never run on a half-written weight set. The three kinds
+share one flag, so a packet that was cut must be sent again whole before START. After one of them has
+ended with ERR_SHORT or ERR_LONG or been cut by a core reset, a complete packet of another kind sets
+the flag, and a START then runs on the data that the cut packet left.
 
 Output stream
 -------------
