@@ -31,29 +31,14 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_256x256]
 
 # test pins
 # Case analysis holds the scan enable to its mode, and the clock gates' test enable in func mode.
-# In shift mode test_mode is cut by a false path instead: with the kit's ICG test enable held at 1,
-# OpenSTA passes no usable clock edge through the gate, and every flop behind a gate would have its
-# shift paths untimed. The false path is exact while test_mode reaches nothing but the gates' test
-# enables and the tiles' test_mode pins, behind which a tile's own constraints check the same, so
-# the constraints stop on any other load.
+# In shift mode test_mode stays free and is timed as an input: held at 1, it would let OpenSTA pass
+# no usable clock edge through the kit's ICG, and every flop behind a gate would have its shift
+# paths untimed.
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
 } elseif {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
-  set_false_path -from [get_ports test_mode]
-  set enables 0
-  foreach pin [get_fanout -from [get_ports test_mode] -flat -endpoints_only] {
-    set cell [get_property [get_cells -of_objects $pin] ref_name]
-    set pin_name [get_property $pin lib_pin_name]
-    if {!($pin_name eq "SE" && [string match ICG* $cell]) && !($pin_name eq "test_mode" && $cell eq "ste_tile")} {
-      error "engine.sdc: test_mode reaches [get_full_name $pin] of $cell, not only clock-gate test enables"
-    }
-    incr enables
-  }
-  if {!$enables} {
-    error "engine.sdc: test_mode reaches no clock-gate test enable"
-  }
 }
 
 # drivers and loads

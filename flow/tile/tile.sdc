@@ -33,25 +33,11 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
 }
-# Shift mode selects SI on every scan flop, and test_mode at 1 opens every clock gate. test_mode
-# is cut by a false path instead of held by case analysis: with the kit's ICG test enable held
-# at 1, OpenSTA passes no usable clock edge through the gate, and every flop behind a gate would
-# have its shift paths untimed. The false path is exact while test_mode reaches nothing but the
-# gates' test enables, so the constraints stop on any other load.
+# Shift mode selects SI on every scan flop. test_mode stays free and is timed as an input: held at
+# 1 by case analysis, it would let OpenSTA pass no usable clock edge through the kit's ICG, and every
+# flop behind a gate would have its shift paths untimed.
 if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
-  set_false_path -from [get_ports test_mode]
-  set enables 0
-  foreach pin [get_fanout -from [get_ports test_mode] -flat -endpoints_only] {
-    set cell [get_property [get_cells -of_objects $pin] ref_name]
-    if {[get_property $pin lib_pin_name] ne "SE" || ![string match ICG* $cell]} {
-      error "tile.sdc: test_mode reaches [get_full_name $pin] of $cell, not only clock-gate test enables"
-    }
-    incr enables
-  }
-  if {!$enables} {
-    error "tile.sdc: test_mode reaches no clock-gate test enable"
-  }
 }
 # The flow mode leaves both free at the functional period, so that placement and repair see
 # the shift paths (hold) and the scan enable tree as well as the functional paths.

@@ -56,19 +56,6 @@ run_case channels '^FAIL 1 of 14 channels over' checks-floorplan-engine \
   CHECKS_ENGINE_ODB="$work/engine_channel.odb" || misses=$((misses + 1))
 run_case utilization '^FAIL utilization' checks-floorplan-tile \
   CHECKS_TILE_FLOORPLAN="$work/tile_utilization.odb" || misses=$((misses + 1))
-
-# shift-mode constraints of each level with test_mode on a flop's D pin
-for level in tile engine; do
-  if [ "$level" = tile ]; then odb=$tile_odb; else odb=$engine_odb; fi
-  FAULT_LEVEL=$level FAULT_ODB=$odb FAULT_TILE_LIB=$tile/ste_tile_slow.lib \
-    openroad -exit -no_init tests/checks/test_mode_fault.tcl >"$work/test_mode_$level.log" 2>&1
-  if grep -q '^PASS' "$work/test_mode_$level.log"; then
-    echo "PASS test_mode_$level: $(grep '^PASS' "$work/test_mode_$level.log")"
-  else
-    echo "FAIL test_mode_$level: the shift constraints did not stop (see $work/test_mode_$level.log)"
-    misses=$((misses + 1))
-  fi
-done
 wait
 for name in timing clock; do
   cat "$work/$name.verdict"
