@@ -29,6 +29,26 @@ The run took 6 h 32 min, against the aim of 5 h 30 min: the machine ran 20 to 35
 than in the runs that set the expected times (the same work, with the same router counts, took 20
 to 24% more CPU time).
 
+### Sources after release 1.0
+
+The sources have changed since the release, and the current commit is not signed off. Commit
+1b0ffbd mends two RTL bugs, each with a bench run that failed before the mend and passes after it
+(`bank_wait`, and the BUSY sweep in `resets_handshake`). A FEATURES or LATENTS packet that ended
+while both banks were full held the input stream until a bank release, and STATUS.BUSY could read
+0 in the first access after `presetn` while a layer ran. Commit b3d6074 makes shift mode time the
+flops behind clock gates at both levels, which the release's constraints left untimed (shift mode
+held `test_mode` at 1, and OpenSTA then passes no usable clock edge through the kit's ICG). Record
+`runs/rtl-fixes-shift-mode.rst`.
+
+- Tile: its RTL is unchanged and the layout from an empty build folder at 1b0ffbd is Tile R8 again
+  (same final netlist). Its shift timing with the gated flops timed, in a standalone OpenSTA
+  session on that layout with b3d6074's constraints, is hold +7.29 ps at FF and setup +9,028 ps at
+  SS. Its sign-off on b3d6074 has not run.
+- Engine: not laid out with the new RTL. `make signoff` at b3d6074 was stopped at the end of the
+  session with the engine's flow in its early stages (record), so the engine figures below are those
+  of the release's RTL and layout, and the engine's sign-off shift figures there leave out the gated
+  flops.
+
 ## Targets and results
 
 Slack is at SS (0.63 V, 100 C) in the functional mode with 5% OCV and 30 ps of setup uncertainty,
@@ -39,7 +59,7 @@ sign-off derates by 10%, or on the 4 mW a macro that the power check adds to it 
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Layer-tile cycles | at most 240,000 / N = 40,000 at N = 6 | 36,791 (ratio 0.920) | Engine R7 sign-off (bench, goals) |
-| Bit-exact against the model | every bench run passes | 13 of 13 items | Engine R7 sign-off |
+| Bit-exact against the model | every bench run passes | 13 of 13 items; 14 of 14 on the RTL of 1b0ffbd | Engine R7 sign-off; `make bench-engine` at 1b0ffbd |
 | Engine setup at SS | no violation | +20.8 ps, *estimate* (worst path from `u_sram_w4`); +25.0 ps off the SRAMs; shift +361.9 ps | Engine R7 sign-off; `runs/engine-r7-sram-paths.rst` |
 | Engine hold at FF | no violation | +14.0 ps; +21.0 ps into the SRAMs, *estimate* | Engine R7 sign-off |
 | Tile setup at SS, hold at FF | no violation | +28.2 ps, +7.3 ps | Tile R8 sign-off |
@@ -59,7 +79,7 @@ sign-off derates by 10%, or on the 4 mW a macro that the power check adds to it 
 | DRC, LVS | clean | 0 violations, 0 shorts, 0 of 61,714 nets open | Engine R7 sign-off |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | engine 98.8% and 98.1%; 28 of 30 and 20 of 20 | Engine R7 sign-off |
 
-Every figure above comes from the release run of commit 855ffff (record `runs/release-1.0.rst`), and equals that of the from-empty build of commit 21bc214. The analyses
+Every figure above comes from the release run of commit 855ffff (record `runs/release-1.0.rst`), and equals that of the from-empty build of commit 21bc214; they are figures of the release's sources, not of the current commit (see Sources after release 1.0). The analyses
 (`runs/engine-r7-sram-paths.rst`, `runs/engine-r7-hold-buffers.rst`) and the outline goals were run
 on that build with the scripts of the commit that added their records.
 
@@ -73,6 +93,12 @@ the phased `make signoff` of 03c68fc on the same layouts (record
 the SLVT share, the channels, the sliced flops, the tile's floorplan and clock tree.
 
 Open, or met with a weakness that the release keeps:
+- The current sources (RTL of 1b0ffbd, constraints of b3d6074) are not signed off at either level,
+  and the engine has not been laid out with them. The release's engine sign-off timed shift mode
+  without the flops behind clock gates; the flat timing check, which timed them, passed in shift
+  mode (+361.9 ps).
+- `make bench-engine` at 1b0ffbd noted that the bench's runs took 43 s in all, over the 40 s that
+  sign-off asks for, measured with the tile's flow running beside it.
 - The release run took 6 h 32 min, not the 5 h 30 min aimed at, on a machine 20 to 35% slower per
   core than when the expected times (5 h 7 min to 5 h 27 min) were measured.
 - The view check fails at both levels, every corner and both modes (record
