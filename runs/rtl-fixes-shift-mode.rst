@@ -55,7 +55,10 @@ The first version of the fix still held ``s_axis_tready`` low for one cycle at t
 the new RTL. ``make bench-engine`` at 1b0ffbd passed 14 of 14 items and noted that the runs took
 43 s in all, over the 40 s that sign-off asks for, measured while the tile's flow and the engine's
 synthesis ran beside it. ``make mutants-engine`` passed with the two known survivors (6 and 24).
-``make unit-periphery`` passed 25 of 25.
+``make unit-periphery`` passed 25 of 25, and ``make param`` passed at N = 6, 7 and 8.
+
+With b3d6074's constraints, ``signoff --early`` passed its constrained, exceptions and sdc checks on
+the engine's netlist and on the tile's placed layout (19 of 19 constrained items at each level).
 
 Tile
 ----
@@ -102,5 +105,5 @@ Not run
 -------
 
 The engine's sign-off, its own checks, its views and the view check on the new sources; the tile's
-sign-off with b3d6074's constraints; ``make param`` at N = 7 and 8 with the new RTL; the bench's
+sign-off with b3d6074's constraints; the bench's
 total time on an idle machine.
