@@ -121,7 +121,7 @@ Timing at the ports
 ~~~~~~~~~~~~~~~~~~~
 
 The stream and APB budgets are measured from the mean clock arrival at the engine's port registers,
-not from the ``clk`` pin. The engine's clock tree places its port registers about 580 ps after the
+not from the ``clk`` pin. The engine's clock tree places its port registers about 520 ps after the
 ``clk`` pin at SS (the trunk from the lower-left corner plus the balanced tree), so a neighbour that
 is timed against the ``clk`` pin sees the engine's outputs that much later. The integration notes
 state the requirement on the neighbours' clocks that follows from this.
@@ -344,7 +344,8 @@ Banks and backpressure
 ~~~~~~~~~~~~~~~~~~~~~~
 
 FEATURES and LATENTS packets fill the two input banks in turn, bank A first after a core reset. A
-packet that ends correctly marks its bank full one cycle after its last beat. A bank is released
+packet that ends correctly marks its bank full two ``clk`` edges after its last beat crosses the
+port, or six after a LATENTS packet, whose last words leave the dequantizer first. A bank is released
 when the layer-tile that reads it has issued its last activation read. While the next bank to fill
 is still full, the input stream takes the header of the next FEATURES or LATENTS packet and at most
 one data beat, then holds ``s_axis_tready`` low until the bank is released. If that data beat carries
@@ -454,8 +455,10 @@ Requests that meet
      - The packet is cut there, the tail is dropped with ERR_NOHDR, and no beat is taken while the
        core is in reset.
    * - APB access while the core is in reset
-     - Served normally (``apb_pready`` is low only while the APB block itself is in reset). BUSY reads 0, and START is refused by the core with ERR_START because the
-       weights-valid flag is clear (or withdrawn if the reset is seen before the core takes it).
+     - Served normally (``apb_pready`` is low only while the APB block itself is in reset). BUSY
+       reads 0. While the APB block sees the core in reset through its synchronized copy, it refuses
+       a START at once with ERR_START. A START written before that is withdrawn if the core has not
+       yet taken it.
    * - Core reset or APB reset during a start or status transfer
      - As in the reset table: at most one run per START, and a status is delivered whole or not at
        all.
