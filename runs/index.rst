@@ -354,10 +354,10 @@ its 10% derate, so it is an estimate and is marked so.
      - 6 h 32 min; every own check passes; machine peak 38.6 GB; record in release-1.0.rst
    * - Tile R8 on the sources of 1b0ffbd and b3d6074
      - 1b0ffbd, b3d6074
-     - tile to its views from an empty build folder (same final netlist as Tile R8); tile sign-off with the first shift constraints; engine flow stopped early
+     - tile to its views from an empty build folder twice (same final netlist as Tile R8); engine through the global route, stopped in the detailed route
      - +28.2 (tile)
      - 0
      - +7.3 (tile, FF; shift +7.29)
      - 0
-     - tile SIGNOFF FAIL on 1b0ffbd's shift constraints (constrained, record), mended in b3d6074 and not run again; engine not laid out
+     - tile SIGNOFF FAIL at 1b0ffbd (constrained, record) and at b3d6074 (record only, exceptions 3 against 4; record row updated); engine not signed off
      - record in rtl-fixes-shift-mode.rst

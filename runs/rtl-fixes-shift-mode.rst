@@ -97,13 +97,28 @@ Engine
 The engine's flow at 1b0ffbd ran from synthesis into the global route (floorplan to the clock tree
 in about 15 minutes) and was stopped there when the tile's sign-off failed, because the change to
 the constraints puts the engine back to synthesis. ``make signoff`` at b3d6074 was started at
-01:18 from the tile's synthesis on. It was stopped before the session ended, so neither level has
-been signed off on these sources, and the engine has not been laid out with them. What it reached is
-in the README.
+01:18 from the tile's synthesis on. The tile reached its views at 02:32 (74.2 minutes), again with
+the same final netlist. The engine's flow then ran to the end of the global route (03:24, 0
+overflow) and was stopped at 03:28 in the detailed route, before the session ended. So the engine
+has not been laid out with these sources, and its sign-off, own checks and views have not run.
+
+The tile's sign-off at b3d6074 (``--release``) passed 27 checks and failed one:
+
+.. code-block:: text
+
+   FAIL  record       15 of 16 items passed
+           fail exceptions: 3, recorded as 4 (within 0.02)
+   SIGNOFF FAIL tile (not signed off): 27 passed; failed: record
+
+The constraints now hold one exception fewer (no case analysis on ``test_mode`` in shift mode), so
+``runs/signoff.csv`` records 3 for the tile from this commit on. That sign-off has not been run
+again with the new row. Its other figures equal release 1.0's (setup +28.2 ps, hold +7.3 ps, power
+17.528 mW), with 22,293 timed endpoints against 22,252. Its own checks passed as before, and its view
+check failed with the same counts.
 
 Not run
 -------
 
-The engine's sign-off, its own checks, its views and the view check on the new sources; the tile's
-sign-off with b3d6074's constraints; the bench's
+The engine's flow from the detailed route on, its sign-off, its own checks, its views and the view
+check on the new sources; the tile's sign-off with the new record row; the bench's
 total time on an idle machine.

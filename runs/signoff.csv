@@ -21,7 +21,7 @@ tile,cell_area_um2,5932.53
 tile,core_area_um2,9629.8
 tile,die_area_um2,10064.4
 tile,excepted_endpoints,0
-tile,exceptions,4
+tile,exceptions,3
 tile,hold_slack_ns,0.005751
 tile,period_ns,1
 tile,power_mw,17.5204
