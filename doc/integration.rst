@@ -430,11 +430,14 @@ arc. The arcs that this gives are listed below, and they are the same at the thr
    * - ``apb_paddr[1:0]``, ``apb_pwdata[31:15]``, ``apb_pstrb[3:2]``, ``s_axis_tuser[3:1]``
      - none (unused inputs, see the interface)
 
-The flow mode sets false paths from ``scan_en`` and ``test_mode`` and a false setup path from
-``scan_in``, so those arcs are missing from the engine's views. Shift mode times ``scan_en`` and
-``scan_in`` at sign-off against the 2.0 ns budget of every port, so a chip that delivers them within
-2.0 ns of the shift clock's reference meets them. ``test_mode`` is cut by a false path in shift mode
-and held at 0 in functional mode, so it must be settled before the first shift clock. The tile's views, whose SDC keeps those paths in the flow mode,
+The views of release 1.0 were written from constraints whose flow mode set false paths from
+``scan_en`` and ``test_mode`` and a false setup path from ``scan_in``, so those arcs are missing
+from the engine's views. Shift mode times ``scan_en`` and ``scan_in`` at sign-off against the
+2.0 ns budget of every port, so a chip that delivers them within 2.0 ns of the shift clock's
+reference meets them. The current constraints bound ``test_mode`` in shift and flow mode as an
+asynchronous input (1 ns on the wire from the port, no hold check) and hold it at 0 in functional
+mode, so it must be settled before the first shift clock; no engine view has been written from
+them yet. The tile's views, whose SDC keeps those paths in the flow mode,
 have setup and hold on every input (``scan_en``, ``test_mode`` and ``scan_in`` among them) and clock
 to output on ``ga_data``, ``ga_valid`` and ``scan_out``.
 

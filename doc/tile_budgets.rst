@@ -188,7 +188,7 @@ Modes
      - sign-off
    * - shift
      - 10,000
-     - 1 by case analysis, test_mode cut by a false path
+     - scan_en 1 by case analysis, test_mode free and timed as an input
      - sign-off
    * - flow
      - 1,000
@@ -196,10 +196,10 @@ Modes
      - placement and repair, so that shift paths see hold repair too
 
 All modes use 30 ps of setup and 8 ps of hold uncertainty, and 5% early and late derates on
-cells and nets. In shift mode test_mode is cut by a false path rather than held at 1, because with
-the kit's clock gate held open by its test enable OpenSTA passes no usable clock edge through it and
-every flop behind a gate would go untimed. test_mode reaches only the gates' test enables, which
-the constraints check before they apply the false path. The constraints carry no other exception.
+cells and nets. In shift mode test_mode is left free and timed as an input against the tile's
+clock, like every other input, rather than held at 1, because with the kit's clock gate held open
+by its test enable OpenSTA passes no usable clock edge through it and every flop behind a gate
+would go untimed. test_mode reaches only the gates' test enables.
 
 Clock tree
 ----------

@@ -31,9 +31,9 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_256x256]
 
 # test pins
 # Case analysis holds the scan enable to its mode, and the clock gates' test enable in func mode.
-# In shift mode test_mode stays free and is timed as an input: held at 1, it would let OpenSTA pass
-# no usable clock edge through the kit's ICG, and every flop behind a gate would have its shift
-# paths untimed.
+# In shift mode test_mode stays free and is bounded as an asynchronous input (below): held at 1, it
+# would let OpenSTA pass no usable clock edge through the kit's ICG, and every flop behind a gate
+# would have its shift paths untimed.
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
@@ -102,9 +102,12 @@ set_input_delay {*}$apb -max $scan_budget [get_ports {scan_in[16]}]
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[16]}]
 set_output_delay {*}$apb -max $scan_budget [get_ports {scan_out[16]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[16]}]
+# test_mode has no input delay: it reaches the clock gates of both clocks (the APB block's gates
+# are on pclk), and a delay against clk would put its path into the APB gates under the crossing
+# bound. It is bounded as an asynchronous input below.
 if {$mode ne "flow"} {
-  set_input_delay {*}$core -max $scan_budget [get_ports {scan_en test_mode}]
-  set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
+  set_input_delay {*}$core -max $scan_budget [get_ports scan_en]
+  set_input_delay {*}$core -min 0 [get_ports scan_en]
 }
 
 # The chains are stitched after global placement. Until then scan_in drives nothing and
@@ -133,9 +136,10 @@ if {$mode eq "func" && $chains} {
 
 # The flow times the shift paths at the func clock, so only the chains' own links are kept,
 # with the hold of the scan inputs, which shift mode checks against the mean clock arrival.
-# Setup from the test pins and scan ports is timed in shift mode at sign-off.
+# Setup from scan_en and the scan ports is timed in shift mode at sign-off. test_mode keeps its
+# bound below, which does not depend on the clock period, so that the flow repairs its wires.
 if {$mode eq "flow"} {
-  set_false_path -from [get_ports {scan_en test_mode}]
+  set_false_path -from [get_ports scan_en]
   if {$chains} {
     set_false_path -setup -from [get_ports {scan_in[*]}]
     set_false_path -to [get_ports {scan_out[*]}]
@@ -151,8 +155,14 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
-# asynchronous resets
+# asynchronous inputs
 # rst_n and presetn feed only reset synchronizers, one in each clock domain, which take them at
-# any time. The bound keeps the raw reset wires short, and there is no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
-set_false_path -hold -from [get_ports {rst_n presetn}]
+# any time. test_mode feeds only the clock gates' test enables and holds its value through the
+# whole shift; func mode holds it at 0 by case analysis, so it joins the list in the other modes.
+# The bound keeps these wires short, and there is no hold check.
+set async_inputs {rst_n presetn}
+if {$mode ne "func"} {
+  lappend async_inputs test_mode
+}
+set_max_delay 1000 -ignore_clock_latency -from [get_ports $async_inputs]
+set_false_path -hold -from [get_ports $async_inputs]
