@@ -361,3 +361,12 @@ its 10% derate, so it is an estimate and is marked so.
      - 0
      - tile SIGNOFF FAIL at 1b0ffbd (constrained, record) and at b3d6074 (record only, exceptions 3 against 4; record row updated); engine not signed off
      - record in rtl-fixes-shift-mode.rst
+   * - Engine R8 with Tile R8
+     - 26fde75 (sources of b3d6074)
+     - ``make signoff`` resumed from the engine's detailed route in the build of b3d6074; engine to GDS, both sign-offs with ``--release``, own checks, views
+     - +24.2 (engine func); shift -1,915.9 (``test_mode`` into the APB gates under the crossing bound)
+     - 0 (func); shift -9,573
+     - +16.2 (engine, FF)
+     - 0
+     - 0
+     - tile SIGNOFF PASS, 28 checks; engine SIGNOFF FAIL (slack, electrical: 18 pins of one net over the slew limit, record); flat clock skew 123.5 ps at SS; record in rtl-fixes-shift-mode.rst

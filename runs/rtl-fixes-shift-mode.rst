@@ -21,7 +21,8 @@ Fixes
   ``pclk`` half the same reset clears, so it does not describe the core and was left as it is.
 - Shift mode held ``test_mode`` at 1 by case analysis, and OpenSTA then passes no usable clock edge
   through the kit's ICG, so the flops behind clock gates had no shift timing. Shift mode now leaves
-  ``test_mode`` free and times it as an input, as ``scan_en`` and the scan ports are.
+  ``test_mode`` free. The tile times it as an input against its clock. The engine, where it also
+  reaches the APB block's gates on pclk, bounds it as an asynchronous input (below).
 
 A first try cut ``test_mode`` by a false path in shift mode (1b0ffbd). The tile's sign-off on it
 failed two checks, so b3d6074 times ``test_mode`` instead:
@@ -91,16 +92,135 @@ With b3d6074's constraints, a standalone OpenSTA session on that final tile in s
      - +7.29
      - +9,028
 
-Engine
-------
+Engine R8
+---------
 
 The engine's flow at 1b0ffbd ran from synthesis into the global route (floorplan to the clock tree
 in about 15 minutes) and was stopped there when the tile's sign-off failed, because the change to
 the constraints puts the engine back to synthesis. ``make signoff`` at b3d6074 was started at
 01:18 from the tile's synthesis on. The tile reached its views at 02:32 (74.2 minutes), again with
 the same final netlist. The engine's flow then ran to the end of the global route (03:24, 0
-overflow) and was stopped at 03:28 in the detailed route, before the session ended. So the engine
-has not been laid out with these sources, and its sign-off, own checks and views have not run.
+overflow) and was stopped at 03:28 in the detailed route.
+
+``make signoff`` at 26fde75 (the sources of b3d6074) then resumed from the detailed route in the
+same build folder, run alone, at 03:51. This layout is Engine R8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - detailed route
+     - 74 min, 19.7 GB, twelve threads
+     - 0 violations; 1,308,062 um of wire, 617,438 vias
+   * - ECO stage: extraction, repairs, second route
+     - 88.5 min (5,312 s)
+     - before the repairs setup -58.0 ps (26 endpoints), hold +2.3 ps, 573 slew violations;
+       513 cells added or resized; after the second route setup -44.7 ps (21 endpoints), hold
+       +16.2 ps
+   * - final stage with the threshold swaps, GDS
+     - about 12 min (``engine-final`` ended at 06:46:41, 174.9 min after the resume)
+     - 400 cells swapped from LVT to SLVT: setup +24.2 ps, hold +16.2 ps, TNS 0 on the stage's own
+       estimate; 18 pins still over the slew limit
+   * - sign-off, own checks, views (last phase)
+     - 06:46 to 07:36; the engine's sign-off 49.6 min, 30.0 GB
+     - engine SIGNOFF FAIL (below)
+
+The engine's sign-off (``--release``) passed 27 checks and failed three:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 292 s
+           fail slew/func/SS: 18 pins over; worst _59313_/B 0.3475 ns (at most 0.32), _63828_/B 0.3475 ns (at most 0.32)
+           (the same 17 or 18 pins at TT and FF, in both modes; FF 0.3578 ns)
+   FAIL  slack        33 of 36 items passed, 297 s
+           fail setup/shift/SS: -1.9159 ns (at least 0), test_mode to u_apb_regs.u_gate_irq_en.u_icg/SE; 5 of 21346 endpoints miss, by 9.573 ns in all
+           (TT -1.7494 ns, FF -1.6563 ns)
+   FAIL  record       16 of 18 items passed, 0 s
+           fail excepted_endpoints: 296, recorded as 286 (within 0.02)
+           fail setup_slack_ns: -1.9159, recorded as 0.020794 (within 0.02)
+   SIGNOFF FAIL engine (not signed off): 27 passed; failed: slack, electrical, record
+
+Its other figures: functional setup +24.2 ps at SS (+167.6 ps at TT, +240.8 ps at FF), hold +16.2
+ps at FF, 0 DRC violations (398,984 markers in the rules that stock blocks break too), LVS, IR
+drop 1.23% (estimate), power 383.2 mW on the workload (estimate), 58,617 placed cells at the top,
+exceptions 11 (the release's constraints had 12), 42,935 timed endpoints, the bench's runs 61.9 s
+in all, lines 99.1%, branches 98.5%, mutants 93.3% and control mutants 100%.
+
+- Slew: all 18 pins are loads of one net, ``net23478``, driven by ``place23479``
+  (``BUFx6f_ASAP7_75t_SL``) with 52 loads. The final stage's threshold swaps can do nothing more
+  for it (its driver is SLVT already). The ECO stage's list of slew violations before its repairs
+  does not hold this net; it came out of the second route over the limit.
+- Shift setup: ``test_mode`` had an input delay against clk (the scan budget, 2 ns) and reaches
+  the APB block's clock gates, which pclk clocks, so its path there fell under the crossing bound
+  of one core period. The tile has one clock and no such path.
+- Record: the shift mode's new exceptions cover 10 more endpoints, and the slack is the shift miss.
+
+The own checks of the last phase: the scan flush and the four-state run on the final netlist,
+the SLVT share, the floorplan, the channels, flat hold at FF in both modes and flat setup at SS in
+func mode passed. Two failed:
+
+.. code-block:: text
+
+   flat_timing_shift_slow: FAIL setup slack -1941.8 ps        (the same test_mode path)
+   flat clock, slow corner:
+   part       flops  earliest    latest      mean    skew
+   top         6939     461.6     564.4     530.3   102.8
+   all        96155     461.6     585.2     554.9   123.5
+   earliest flop: g_quarter[3].u_quarter.tile_bc_data[16]$_DFF_P_/CLK
+   latest flop: g_tile[11].u_tile/g_lane[0].u_lane/ring[5][0]$_DFF_P_/CLK
+   FAIL skew across the hierarchy 123.5 ps, limit 100 ps
+
+At the fast corner the flat clock passed (skew 92.9 ps, insertion 443.6 ps); at SS the insertion
+(585.2 ps) and the skew within a tile (54.9 ps) passed. The top's earliest flops are the broadcast
+registers of quarter 3, 461.6 ps after the port where the release's layout had its top flops within
+the 100 ps. The views were written, their LEF and SDC checks passed, and the view check failed at
+both levels as before. The integration notes' power split did not run, because it reads a passing
+engine sign-off.
+
+The layout picture of Engine R8 is ``doc/images/engine_r8_routed.png`` (``make
+engine-image-routed`` on this build).
+
+Shift constraints after Engine R8
+---------------------------------
+
+Two forms of the shift-mode constraint on ``test_mode`` were tried on Engine R8, each with
+``signoff run --only slack,constrained,exceptions,sdc`` (and ``clocks`` or ``electrical``) from a
+copy of the sources:
+
+- ``test_mode`` with the scan budget against pclk as well (``-add_delay``), and false paths for a
+  launch by one clock into the other's gates: slack passed 36 of 36, and constrained failed
+  (``crossings/shift: clk to pclk: no bound on the paths to u_apb_regs.u_gate_cycles.u_icg/SE ...;
+  pclk to clk: no bound on the paths to g_quarter[0].u_quarter.u_bc_gate.u_icg/SE ... and 86
+  more``). A crossing needs a bound, not a cut.
+- ``test_mode`` with no input delay, bounded as an asynchronous input like the resets (1 ns with
+  ``-ignore_clock_latency``, no hold check): constrained, exceptions, sdc and clocks passed, and
+  slack failed on two paths of one wire:
+
+  .. code-block:: text
+
+     fail setup/shift/SS: -0.048197 ns (at least 0), test_mode to g_tile[15].u_tile/test_mode; 2 of 21346 endpoints miss, by 0.05976 ns in all
+     test_mode (in) -> input247 BUFx8 -> ... -> place23934 BUFx2 -> place23933 BUFx2 -> ...
+       -> place23928 BUFx2 -> g_tile[15].u_tile/test_mode   arrival 0.8889 ns
+     max_delay 1.0000, library setup time -0.1593 (the tile view's arc)   slack -0.0482
+
+  The flow's constraints cut ``test_mode`` (``set_false_path`` in flow mode), so nothing repaired
+  this wire: fourteen buffers, three of them BUFx2, across the die. The own flat timing check in
+  shift mode at SS (``make checks-flat-timing-shift-slow``, the committed constraints, Engine R8)
+  reads the same wire into the tile's gates at -124.3 ps
+  (``g_tile[15].u_tile/g_lane[3].u_lane/u_ring_gate.u_icg``), 76 ps worse than sign-off through the
+  tile's view, so the next layout needs that much more from the flow's repair of this wire.
+
+The second form is committed with this record: ``flow/engine/engine.sdc`` bounds
+``test_mode`` as an asynchronous input in shift mode, and in flow mode as well, so that the flow
+repairs its wires against the same bound. func mode is unchanged. The engine's netlist passes
+``signoff --early`` with it (constrained 19 of 19; exceptions 9 and 366 excepted endpoints there).
+Since the constraints are part of the engine's synthesis stamp, the next ``make signoff`` lays the
+engine out again from synthesis; Engine R8 is not a layout of these constraints.
+
+Tile sign-off
+-------------
 
 The tile's sign-off at b3d6074 (``--release``) passed 27 checks and failed one:
 
@@ -111,14 +231,15 @@ The tile's sign-off at b3d6074 (``--release``) passed 27 checks and failed one:
    SIGNOFF FAIL tile (not signed off): 27 passed; failed: record
 
 The constraints now hold one exception fewer (no case analysis on ``test_mode`` in shift mode), so
-``runs/signoff.csv`` records 3 for the tile from this commit on. That sign-off has not been run
-again with the new row. Its other figures equal release 1.0's (setup +28.2 ps, hold +7.3 ps, power
+``runs/signoff.csv`` records 3 for the tile from this commit on. Inside the resumed ``make signoff``
+at 26fde75 the tile's sign-off (``--release``, the same layout) then read SIGNOFF PASS with 28
+checks, ``record`` among them (03:51 to 04:35). Its other figures equal release 1.0's (setup +28.2 ps, hold +7.3 ps, power
 17.528 mW), with 22,293 timed endpoints against 22,252. Its own checks passed as before, and its view
 check failed with the same counts.
 
 Not run
 -------
 
-The engine's flow from the detailed route on, its sign-off, its own checks, its views and the view
-check on the new sources; the tile's sign-off with the new record row; the bench's
-total time on an idle machine.
+The engine's layout with the committed constraints, and so its sign-off, its own checks and its
+views on them; an ECO for the slew of ``net23478`` and for the top's early clock on Engine R8; the
+bench's total time on an idle machine.

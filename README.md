@@ -41,15 +41,28 @@ held `test_mode` at 1, and OpenSTA then passes no usable clock edge through the 
 `runs/rtl-fixes-shift-mode.rst`.
 
 - Tile: its RTL is unchanged and the layout from an empty build folder at 1b0ffbd is Tile R8 again
-  (same final netlist). Its shift timing with the gated flops timed, in a standalone OpenSTA
-  session on that layout with b3d6074's constraints, is hold +7.29 ps at FF and setup +9,028 ps at
-  SS. Its sign-off at b3d6074 passed 27 checks and failed only `record`: the constraints hold one
-  exception fewer (3 against the 4 recorded), and `runs/signoff.csv` now records 3; the sign-off
-  has not been run again since.
-- Engine: not laid out with the new RTL. `make signoff` at b3d6074 ran the engine's flow through the
-  global route (0 overflow) and was stopped in the detailed route, so the engine figures below are
-  those of the release's RTL and layout, and the engine's sign-off shift figures there leave out the
-  gated flops.
+  (same final netlist). Its sign-off with b3d6074's constraints reads SIGNOFF PASS under
+  `--release` with 28 checks, inside the `make signoff` of 26fde75, with shift hold +7.3 ps at FF
+  and shift setup +9,028 ps at SS now that the gated flops are timed.
+- Engine: laid out once with the new RTL (Engine R8, `make signoff` at 26fde75 resumed from the
+  detailed route), and not signed off. Its sign-off under `--release` passed 27 checks and failed
+  three: `slack` in shift mode (-1,915.9 ps at SS: `test_mode` had an input delay against clk and
+  reaches the APB block's clock gates on pclk, so its path there fell under the crossing bound),
+  `electrical` (18 load pins of one net, `net23478`, at up to 347.5 ps against 320 ps at SS), and
+  `record`. Its functional setup is +24.2 ps at SS and hold +16.2 ps at FF. The own flat clock
+  check failed at SS with 123.5 ps of skew across the hierarchy (limit 100 ps), because the top's
+  earliest flops (the broadcast registers of quarter 3) came 461.6 ps after the port. The layout
+  picture is `doc/images/engine_r8_routed.png`.
+- The engine's constraints after Engine R8 bound `test_mode` as an asynchronous input in shift and
+  flow mode (1 ns, no hold check, as for the resets), so that the flow repairs its wire. On Engine
+  R8, where the flow had cut it, that form misses by 48.2 ps on two paths of one wire (to
+  `g_tile[15]` and `g_tile[13]`; the own flat timing check reads -124.3 ps to the gates inside
+  tile 15), and its constrained, exceptions, sdc and clocks checks pass. A
+  form that kept the input delay against both clocks failed `constrained`, since a crossing needs
+  a bound. The engine has not been laid out with these constraints.
+
+The engine figures below are therefore still those of the release's RTL and layout, whose
+sign-off shift figures leave out the gated flops.
 
 ## Targets and results
 
@@ -91,16 +104,20 @@ Signed off: both levels, SIGNOFF PASS, the tile with 27 checks and the engine wi
 levels and record among them), inside `make signoff` from an empty build folder at 21bc214, and
 again with `--release` and the outline goals, the tile with 28 checks and the engine with 30, inside
 the phased `make signoff` of 03c68fc on the same layouts (record
-`runs/engine-r7-make-signoff-phases.rst`). Every own check passes in both runs: flat timing and the flat clock, scan flush and four-state runs of both levels,
+`runs/engine-r7-make-signoff-phases.rst`). The tile's layout is also signed off on the current
+sources (SIGNOFF PASS under `--release`, 28 checks, in the `make signoff` of 26fde75). Every own check passes in both runs: flat timing and the flat clock, scan flush and four-state runs of both levels,
 the SLVT share, the channels, the sliced flops, the tile's floorplan and clock tree.
 
 Open, or met with a weakness that the release keeps:
-- The current sources (RTL of 1b0ffbd, constraints of b3d6074) are not signed off at either level,
-  and the engine has not been laid out with them. The release's engine sign-off timed shift mode
-  without the flops behind clock gates; the flat timing check, which timed them, passed in shift
-  mode (+361.9 ps).
+- The current sources are not signed off at the engine level, and the engine has not been laid out
+  with the current constraints. Engine R8 (the new RTL, the constraints of b3d6074) failed its
+  sign-off on shift slack, slew and record, and the flat clock skew at SS (record
+  `runs/rtl-fixes-shift-mode.rst`). The release's engine sign-off timed shift mode without the
+  flops behind clock gates; the flat timing check, which timed them, passed in shift mode
+  (+361.9 ps).
 - `make bench-engine` at 1b0ffbd noted that the bench's runs took 43 s in all, over the 40 s that
-  sign-off asks for, measured with the tile's flow running beside it.
+  sign-off asks for, measured with the tile's flow running beside it; Engine R8's sign-off read
+  61.9 s beside the own checks, and its bench check passed.
 - The release run took 6 h 32 min, not the 5 h 30 min aimed at, on a machine 20 to 35% slower per
   core than when the expected times (5 h 7 min to 5 h 27 min) were measured.
 - The view check fails at both levels, every corner and both modes (record
