@@ -41,7 +41,10 @@ $(ENGINE_STAMPS)/grt.sha: FORCE
 
 $(ENGINE_STAMPS)/eco.sha: FORCE
 	@scripts/stamp.sh $@ $(addprefix $(ENGINE_SCRIPTS)/, engine_eco.tcl tile_final_extract.tcl engine_port_registers.tcl engine_clock_leaves.tcl \
-	  connect_supplies.tcl)
+	  engine_clock_floor.tcl connect_supplies.tcl)
+
+$(ENGINE_STAMPS)/eco_slew.sha: FORCE
+	@scripts/stamp.sh $@ $(ENGINE_SCRIPTS)/engine_eco_slew.tcl $(ENGINE_SCRIPTS)/tile_final_extract.tcl
 
 $(ENGINE_STAMPS)/final.sha: FORCE
 	@scripts/stamp.sh $@ $(ENGINE_SCRIPTS)/engine_layer_rc.tcl $(ENGINE_SCRIPTS)/engine_vt_swap.tcl
@@ -74,8 +77,18 @@ $(ENGINE_RESULTS)/5_2_route.odb: $(ENGINE_RESULTS)/5_1_grt.odb
 	$(ENGINE_ORFS) do-5_2_route
 
 # The ECO stage runs ahead of the fillers, on the detailed router's database (engine_eco.tcl).
-$(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_2_route.odb $(ENGINE_STAMPS)/eco.sha
-	$(ENGINE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+$(ENGINE_RESULTS)/5_3_fillcell.odb: $(ENGINE_RESULTS)/5_2_route.odb $(ENGINE_STAMPS)/eco.sha
+	$(ENGINE_ORFS) do-5_3_fillcell
+
+# The slew ECO stage (engine_eco_slew.tcl) follows on the filled database. 'make run' pipes its log
+# through tee, which hides the script's exit status, so the stage's database is removed first and
+# must exist after it.
+$(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_3_fillcell.odb $(ENGINE_STAMPS)/eco_slew.sha
+	rm -f $(ENGINE_RESULTS)/5_4_eco_slew.odb
+	$(ENGINE_ORFS) RUN_SCRIPT=$(ENGINE_SCRIPTS)/engine_eco_slew.tcl RUN_LOG_NAME_STEM=5_4_eco_slew run
+	test -f $(ENGINE_RESULTS)/5_4_eco_slew.odb
+	cp $(ENGINE_RESULTS)/5_4_eco_slew.odb $@
+	$(ENGINE_ORFS) do-5_route.sdc
 
 $(ENGINE_RESULTS)/6_final.odb: $(ENGINE_RESULTS)/5_route.odb $(ENGINE_STAMPS)/final.sha
 	$(ENGINE_ORFS) do-finish

@@ -143,6 +143,13 @@ balance_port_registers clk_eco_port 18.0
 # repair_design), so the estimates and the SPEF are read again over the edited netlist.
 eco_parasitics $::env(OBJECTS_DIR)/5_eco_before.spef
 
+# Then the top's registers that come too early against the tiles' latest flops (skew across the
+# hierarchy), on those arrivals, and the parasitics again over the result.
+source [file join [file dirname $::eco_extract_script] engine_clock_floor.tcl]
+if {[delay_early_registers clk_eco_floor 18.0 169.8 85.0]} {
+  eco_parasitics $::env(OBJECTS_DIR)/5_eco_before.spef
+}
+
 # Repairs with the extracted parasitics. The engine's own trunk and H-tree stay untouched
 # (do-not-touch since the clock tree stage). The fill stage does not apply the flow's list of
 # excluded cells, and without it repair_design drove long new wires with HB1xp67 hold cells: in

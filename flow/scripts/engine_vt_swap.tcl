@@ -22,10 +22,14 @@ set vt_margin 20.0
 set vt_rounds 20
 
 set ::vt_block [ord::get_db_block]
-set vt_spef $::env(OBJECTS_DIR)/5_eco_after.spef
-if {![file readable $vt_spef]} {
-  # The ECO stage changed nothing: its first extraction is the routed layout's.
-  set vt_spef $::env(OBJECTS_DIR)/5_eco_before.spef
+# The last extraction of the routed layout: the slew ECO stage's if it routed again, else the ECO
+# stage's after its second route, else (the ECO stage changed nothing) its first.
+set vt_spef {}
+foreach stem {5_eco_slew 5_eco_after 5_eco_before} {
+  if {[file readable $::env(OBJECTS_DIR)/$stem.spef]} {
+    set vt_spef $::env(OBJECTS_DIR)/$stem.spef
+    break
+  }
 }
 if {![file readable $vt_spef]} {
   error "engine_vt_swap: no extraction of the routed layout in $::env(OBJECTS_DIR)"
