@@ -6,11 +6,14 @@
 # 359 ps at its loads). Their drivers were SLVT already, so the final stage's threshold swap could
 # not mend them, and sign-off failed its electrical check.
 #
-# This stage reads the ECO stage's last extraction, and if any pin is over the slew limit it repairs
-# slew and capacitance against that extraction with a small margin, legalizes only what the repair
-# added or resized, removes the wires of the nets whose pins changed, and routes them again
-# incrementally; every other wire stays as it is. It then extracts the result for the final stage.
-# With no pin over the limit, it writes the database unchanged.
+# This stage reads the ECO stage's last extraction. Drivers of pins over the limit that are LVT move
+# to their SLVT twins first, and with no pin left over the limit the stage ends there, with no wire
+# changed. Only if pins stay over the limit does it repair slew and capacitance against that
+# extraction with a small margin, legalize what the repair added or resized, remove the wires of
+# the nets whose pins changed, and route again. That route is not cheap: on Engine R8's database,
+# with 4 nets changed, the detailed router assigned tracks for every net, its first pass took
+# 85 minutes on three threads and left 650 violations, and its second pass 591 at 90%; that trial
+# was stopped there. The stage then extracts the result for the final stage.
 #
 # Run by 'make run' in the flow's environment (engine.mk). Writes 5_4_eco_slew.odb.
 
@@ -70,10 +73,49 @@ proc slew_report {label} {
 }
 
 slew_report "before the repair"
+
+# First the drivers of those pins that are LVT move to their SLVT twins, which keep the footprint
+# and the pins, so that no wire changes and the extraction stays exact (as in the final stage's
+# swaps). In Engine R9 the three pins over the limit after the ECO stage were outputs of LVT cells
+# (BUFx2 and INVx3, each with one load).
+proc slew_swap_drivers {} {
+  set block [ord::get_db_block]
+  set swapped 0
+  foreach pin_name [slew_violators] {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      continue
+    }
+    if {[get_property $pin direction] eq "output"} {
+      set drivers [list $pin]
+    } else {
+      set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    }
+    foreach driver $drivers {
+      set cell [get_cells -of_objects $driver]
+      set master [get_property $cell ref_name]
+      if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base]} {
+        continue
+      }
+      set twin [get_lib_cells -quiet */${base}_ASAP7_75t_SL]
+      set inst [sta::sta_to_db_inst $cell]
+      if {$twin eq "" || [$inst isDoNotTouch]} {
+        continue
+      }
+      replace_cell $cell [lindex $twin 0]
+      incr swapped
+      puts "engine_eco_slew: [get_full_name $pin], driver [get_full_name $cell] $master to ${base}_ASAP7_75t_SL"
+    }
+  }
+  return $swapped
+}
+if {[llength [slew_violators]] && [slew_swap_drivers]} {
+  slew_report "after the threshold swaps"
+}
 if {![llength [slew_violators]]} {
-  puts "engine_eco_slew: no pin over the limit; the database is unchanged"
+  puts "engine_eco_slew: no pin over the limit; no cell moved and no wire changed"
   orfs_write_db $out_odb
-  return
+  exit
 }
 
 # Snapshot of every instance and of every signal net's pins (as in the ECO stage: a threshold swap
