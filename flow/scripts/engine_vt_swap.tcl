@@ -18,7 +18,10 @@
 #   slew drivers added): 161 cells, -33.0 ps -> +8.9 ps, hold +18.4 ps, 26 -> 24 pins over the
 #   slew limit. The swaps are listed in 6_vt_swap.txt among the reports.
 
-set vt_margin 20.0
+# The margin covers the flat timing check as well as sign-off. On Engine R9 with a margin of 20 ps,
+# the last path swapped (m_axis_tready into u_output_stream.u_gate_head.u_icg/ENA) read +20.1 ps
+# here and -5.4 ps in the own flat timing check at SS, while sign-off's slack passed at +19.3 ps.
+set vt_margin 35.0
 set vt_rounds 20
 
 set ::vt_block [ord::get_db_block]
