@@ -319,7 +319,12 @@ tree, which saves most of the hold buffers at their inputs. In Engine R7 the off
 the stream ports are compared with their mean arrival (sign-off allows 50 ps): one that is more
 than 30 ps early gets delay buffers at its clock pin. With its repairs on, the ECO stage repeats
 this on the extracted layout, where Engine R2's m_axis_tlast register was 79 ps early although the
-estimate had shown nothing. Engine R7's sign-off reads 19.5 ps of port skew at SS.
+estimate had shown nothing. Engine R7's sign-off reads 19.5 ps of port skew at SS. The ECO stage
+then sets a floor for the top's registers of clk (``flow/scripts/engine_clock_floor.tcl``): the
+latest tile clock pin plus the tile's own insertion to its latest flop (169.8 ps at SS for Tile R8),
+less 85 ps, so that the skew across the hierarchy keeps 15 ps under its 100 ps. A register ahead of
+the floor gets delay buffers at its clock pin. In Engine R9 that delayed 25 of the top's 6,939
+registers.
 
 Status
 ------

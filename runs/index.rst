@@ -370,3 +370,12 @@ its 10% derate, so it is an estimate and is marked so.
      - 0
      - 0
      - tile SIGNOFF PASS, 28 checks; engine SIGNOFF FAIL (slack, electrical: 18 pins of one net over the slew limit, record); flat clock skew 123.5 ps at SS; record in rtl-fixes-shift-mode.rst
+   * - Engine R9 with Tile R8
+     - d207590 to 686802e
+     - engine from synthesis with the constraints of d207590, built stage by stage: ECO stage with the clock floor (f568f1c), slew stage (12e57f6), final stage with a 35 ps swap margin (686802e); both sign-offs with ``--release``, own checks, views
+     - +37.0 (engine func); shift +270.2
+     - 0
+     - +12.2 (engine, FF)
+     - 0
+     - 0
+     - tile SIGNOFF PASS, 28 checks; engine SIGNOFF PASS, 30 checks; every own check passes, the view check aside; record in rtl-fixes-shift-mode.rst

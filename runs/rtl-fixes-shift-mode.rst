@@ -219,6 +219,140 @@ repairs its wires against the same bound. func mode is unchanged. The engine's n
 Since the constraints are part of the engine's synthesis stamp, the next ``make signoff`` lays the
 engine out again from synthesis; Engine R8 is not a layout of these constraints.
 
+Engine R9
+---------
+
+Engine R9 is the engine laid out from synthesis with the constraints of d207590 (``test_mode``
+bounded as an asynchronous input in shift and flow mode), the RTL of 1b0ffbd and Tile R8's views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Commit of its scripts
+     - Time
+     - Result
+   * - synthesis to global route (``make engine-grt``)
+     - d207590
+     - 45 min, twelve threads
+     - synthesised netlist of Engine R8's size; 0 overflow; the global route stage's own estimate
+       +0.9 ps setup after its repair, 89 hold buffers
+   * - detailed route
+     - d207590 (no script of this stage changed after it)
+     - 72 min, 20.0 GB, twelve threads
+     - 0 violations; 1,307,379 um of wire, 616,029 vias
+   * - ECO stage: extraction, repairs, clock floor, second route
+     - f568f1c
+     - 88.4 min, 24.1 GB
+     - before the repairs setup -46.2 ps (20 endpoints), hold +4.4 ps, 35 pins over the slew
+       limit; the clock floor (below) delayed 25 registers with 27 buffers; 629 cells added or
+       resized, 1,241 nets changed (424 new); after the second route setup -2.5 ps (2
+       endpoints), hold +12.2 ps, 3 pins over the slew limit
+   * - slew ECO stage
+     - 12e57f6
+     - 3 min
+     - the 3 pins (outputs of ``place19458`` and ``place22291``, BUFx2, and ``_66594_``, INVx3,
+       up to 339.0 ps) were driven by LVT cells; their SLVT twins took them under the limit, no
+       wire changed and no route ran
+   * - final stage with the threshold swaps (margin 20 ps), GDS
+     - 12e57f6
+     - 12 min
+     - 153 cells to SLVT; setup +20.1 ps, hold +12.2 ps, 0 pins over the slew limit
+   * - final stage again (margin 35 ps), GDS
+     - 686802e
+     - 14 min
+     - 309 cells to SLVT; setup +37.0 ps, hold +12.2 ps, 0 pins over the slew limit
+
+The figures of the stages are the flow's own, on its extraction, with the tiles as views.
+
+Clock floor. The ECO stage now delays the top's registers of clk that come ahead of a floor: the
+latest tile clock pin plus Tile R8's own insertion to its latest flop (169.8 ps at SS, from Engine
+R8's flat clock check), less 85 ps. On Engine R8's final layout the same step (a trial session on
+its database, not routed) delayed 26 registers with 29 buffers and moved the earliest,
+``g_quarter[3].u_quarter.tile_bc_data[16]``, from 484.7 to 531.7 ps (derated). In Engine R9 it read
+the latest tile clock pin at 432.0 ps, the floor at 521.0 ps and the earliest top register at
+477.8 ps (all derated), and delayed 25 registers, the earliest
+``g_quarter[1].u_quarter.tile_wt_data[1]`` by three stages.
+
+Slew ECO stage. A stage after the ECO stage reads its last extraction, moves LVT drivers of pins
+over the slew limit to their SLVT twins, and only if pins stay over the limit repairs them and
+routes again. Its routing branch was tried on Engine R8's database, on three threads beside Engine
+R9's detailed route: the repair inserted 2 buffers for Engine R8's 21 pins and changed 4 nets,
+but the detailed router then assigned tracks for every net, its first pass took 85 minutes and left
+650 violations, and its second pass read 591 at 90%. That trial was stopped there; the branch did
+not run in Engine R9 and stays untried to the end.
+
+Threshold margin. On the final stage of 12e57f6 (margin 20 ps) the engine's sign-off ran with
+``--only slack,exceptions,constrained,clocks --record`` (all four passed; setup +19.3 ps, hold
++12.2 ps, exceptions 11, 470 excepted and 42,932 timed endpoints), and then with ``--release``. That
+run had passed 26 checks, ``routing``, ``lvs``, ``ir``, ``power``, ``electrical`` and ``slack``
+among them, when it was stopped before ``drc`` and ``levels`` ended, because the own flat timing
+check at SS in func mode failed on that layout:
+
+.. code-block:: text
+
+   m_axis_tready (input port clocked by clk) -> u_output_stream.u_gate_head.u_icg/ENA
+     clock network delay 581.1, input external delay 400.0, arrival 1331.3, required 1325.9
+   FAIL setup slack -5.4 ps   (the final stage's own figure for this path: +20.1 ps)
+
+Its flat setup in shift mode at SS passed. The final stage's threshold margin went to 35 ps
+(686802e), and the final stage ran again from the same routed database in a copy of the build
+folder; its results were copied into the build folder after the stamp of the final stage was
+renewed. This layout is Engine R9.
+
+Sign-off of Engine R9, on the layout of 686802e, run alone but for the own checks:
+
+- ``signoff run signoff/engine.toml --only slack,exceptions,constrained,clocks --record``: all four
+  passed; it wrote setup +37.0 ps, hold +12.2 ps, 42,932 timed endpoints, 11 exceptions and 470
+  excepted endpoints to ``runs/signoff.csv``.
+- ``signoff run signoff/engine.toml --release -j 12``, 21:02 to 21:59:
+
+  .. code-block:: text
+
+     PASS  slack        36 of 36 items passed
+     PASS  electrical   13 of 13 items passed
+     PASS  drc          3 of 3 items passed, 3436 s
+     PASS  record       18 of 18 items passed
+     figures: bench_cycles=36791 synth_cells=40211 cell_area_um2=7542.9 wire_length_um=1.3079e+06
+       power_mw=383.06 setup_slack_ns=0.036998 hold_slack_ns=0.012216 timed_endpoints=42932
+       exceptions=11 excepted_endpoints=470
+     SIGNOFF PASS engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+  Its other figures: setup +185.0 ps at TT and +242.5 ps at FF, shift setup +270.2 ps at SS
+  (``rst_n`` into the east reset synchronizer), shift hold +12.2 ps, port skew 24.4 ps, 58,853
+  placed cells at the top, 622,045 vias, 0 DRC violations (398,603 markers in the rules that stock
+  blocks break too), LVS 7 of 7 items, IR drop 1.25% (estimate), the bench's runs 68.2 s in all,
+  lines 99.1%, branches 98.5%, mutants 93.3% and control mutants 100%.
+- The tile's sign-off (``--release -j 3``, inputs unchanged since b3d6074), beside Engine R9's ECO
+  stage: SIGNOFF PASS with 28 checks, ``record`` among them, with the figures of Tile R8 (setup
+  +28.2 ps, hold +7.3 ps, power 17.528 mW, 22,293 timed endpoints).
+
+The own checks on Engine R9 with Tile R8, beside the sign-off (``make signoff-engine-flat`` and
+``make signoff-engine-side``):
+
+.. code-block:: text
+
+   flat timing setup slow func:  WNS 31.5 ps      flat timing setup slow shift: WNS 237.7 ps
+   flat timing hold fast func:   WNS 7.3 ps       flat timing hold fast shift:  WNS 7.3 ps
+   flat clock SS: insertion 581.2 ps, skew across the hierarchy 82.7 ps, within a tile 54.9 ps
+     top 6939 flops 498.5 to 556.9 ps (Engine R8: 461.6 to 564.4 ps)
+   flat clock FF: insertion 440.5 ps, skew 71.0 ps, within a tile 47.5 ps
+   scan engine 6_final: PASS (17 chains, all 96,251 scan flops, no loss)
+   fourstate engine 6_final: PASS
+   PASS SLVT share 1.67% of 753685 cells, limit 32%
+   PASS 14 channels between tiles, 9.936 to 10.368 um, limit 12 um
+
+The views were written and their LEF and SDC checks passed; the view check failed at both levels
+as before (``view-check`` in ``signoff/pending``). The integration figures (``integration-layout``
+and ``integration-power``) ran: 383.06 mW (tiles 280.44, SRAMs 75.79, top 26.83) and IR drop over
+both levels 1.59% VDD and 1.69% VSS. The layout picture is ``doc/images/engine_r9_routed.png``
+(``make engine-image-routed``).
+
+A ``make signoff`` with ``SIGNOFF_FLAGS="--release --record"`` at f568f1c started the ECO stage.
+Sign-off refuses that pair of flags (``SIGNOFF ERROR: CI and releases compare figures with the
+record; write it in a run of your own``), so its tile sign-off ended at once; it was stopped in the
+slew ECO stage, and the stages after it ran by ``make engine-final`` and the commands above.
+
 Tile sign-off
 -------------
 
@@ -240,6 +374,5 @@ check failed with the same counts.
 Not run
 -------
 
-The engine's layout with the committed constraints, and so its sign-off, its own checks and its
-views on them; an ECO for the slew of ``net23478`` and for the top's early clock on Engine R8; the
-bench's total time on an idle machine.
+``make signoff`` from an empty build folder on the current commit; the slew stage's routing branch
+to its end; the bench's total time on an idle machine; the integration notes' tables for Engine R9.

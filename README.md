@@ -31,7 +31,7 @@ to 24% more CPU time).
 
 ### Sources after release 1.0
 
-The sources have changed since the release, and the current commit is not signed off. Commit
+The sources have changed since the release. Commit
 1b0ffbd mends two RTL bugs, each with a bench run that failed before the mend and passes after it
 (`bank_wait`, and the BUSY sweep in `resets_handshake`). A FEATURES or LATENTS packet that ended
 while both banks were full held the input stream until a bank release, and STATUS.BUSY could read
@@ -40,31 +40,53 @@ flops behind clock gates at both levels, which the release's constraints left un
 held `test_mode` at 1, and OpenSTA then passes no usable clock edge through the kit's ICG). Record
 `runs/rtl-fixes-shift-mode.rst`.
 
+Both levels are signed off on the current sources (commit 686802e for the flow's scripts; the RTL
+and constraints have not changed since d207590):
+
 - Tile: its RTL is unchanged and the layout from an empty build folder at 1b0ffbd is Tile R8 again
-  (same final netlist). Its sign-off with b3d6074's constraints reads SIGNOFF PASS under
-  `--release` with 28 checks, inside the `make signoff` of 26fde75, with shift hold +7.3 ps at FF
-  and shift setup +9,028 ps at SS now that the gated flops are timed.
-- Engine: laid out once with the new RTL (Engine R8, `make signoff` at 26fde75 resumed from the
-  detailed route), and not signed off. Its sign-off under `--release` passed 27 checks and failed
-  three: `slack` in shift mode (-1,915.9 ps at SS: `test_mode` had an input delay against clk and
-  reaches the APB block's clock gates on pclk, so its path there fell under the crossing bound),
-  `electrical` (18 load pins of one net, `net23478`, at up to 347.5 ps against 320 ps at SS), and
-  `record`. Its functional setup is +24.2 ps at SS and hold +16.2 ps at FF. The own flat clock
-  check failed at SS with 123.5 ps of skew across the hierarchy (limit 100 ps), because the top's
-  earliest flops (the broadcast registers of quarter 3) came 461.6 ps after the port. The layout
-  picture is `doc/images/engine_r8_routed.png`.
-- The engine's constraints after Engine R8 bound `test_mode` as an asynchronous input in shift and
-  flow mode (1 ns, no hold check, as for the resets), so that the flow repairs its wire. On Engine
-  R8, where the flow had cut it, that form misses by 48.2 ps on two paths of one wire (to
-  `g_tile[15]` and `g_tile[13]`; the own flat timing check reads -124.3 ps to the gates inside
-  tile 15), and its constrained, exceptions, sdc and clocks checks pass. A
-  form that kept the input delay against both clocks failed `constrained`, since a crossing needs
-  a bound. The engine has not been laid out with these constraints.
+  (same final netlist). Its sign-off on the current constraints reads SIGNOFF PASS under
+  `--release` with 28 checks (run at 12e57f6, the tile's inputs being those of b3d6074), with
+  shift hold +7.3 ps at FF and shift setup +9,028 ps at SS now that the gated flops are timed.
+- Engine: Engine R9, laid out from synthesis with the constraints of d207590, which bound
+  `test_mode` as an asynchronous input (1 ns, no hold check) in shift and flow mode so that the flow
+  repairs its wire. Its sign-off under `--release` reads SIGNOFF PASS with 30 checks, `record`
+  among them, after a run of its own with `--only slack,exceptions,constrained,clocks --record`
+  renewed the timing figures of `runs/signoff.csv`. Every own check passes on it, the view check
+  aside (below). The layout picture is `doc/images/engine_r9_routed.png`.
+- Engine R8, the first layout of the new RTL, failed its sign-off on shift slack (`test_mode` then
+  had an input delay against clk and fell under the crossing bound at the APB block's gates), slew
+  (18 loads of one net that the ECO stage's second route made) and record, and the own flat clock
+  check at SS (123.5 ps of skew across the hierarchy). Engine R9's flow adds a clock floor for the
+  top's early registers and a slew stage after the ECO stage, and the final stage's threshold swaps
+  keep 35 ps where they kept 20: with 20 ps, Engine R9's own flat timing check at SS failed by
+  5.4 ps on `m_axis_tready` while sign-off's slack passed.
 
-The engine figures below are therefore still those of the release's RTL and layout, whose
-sign-off shift figures leave out the gated flops.
+| Target | Specification | Engine R9 with Tile R8 | Run |
+|---|---|---|---|
+| Layer-tile cycles, bit-exact | 40,000 at N = 6; every bench run passes | 36,791; 14 of 14 runs | Engine R9 sign-off |
+| Engine setup at SS | no violation | +37.0 ps (`u_act_root.read_macro_hi[0]` to `bc_data[13]`); shift +270.2 ps | Engine R9 sign-off |
+| Engine hold at FF | no violation | +12.2 ps (shift +12.2 ps) | Engine R9 sign-off |
+| Tile setup at SS, hold at FF | no violation | +28.2 ps, +7.3 ps | Tile R8 sign-off at 12e57f6 |
+| Flat timing across the hierarchy | no violation | setup +31.5 ps (shift +237.7 ps), hold +7.3 ps (shift +7.3 ps) | Engine R9, own checks |
+| Port budgets, port skew | met in every mode and corner | met; port skew 24.4 ps | Engine R9 sign-off (slack, sdc, clocks) |
+| Clock insertion at SS | at most 600 ps | 581.2 ps (440.5 ps at FF) | Engine R9, own checks |
+| Skew at SS | 100 ps across the hierarchy, 80 ps in a tile | 82.7 ps, 54.9 ps (at FF 71.0 ps, 47.5 ps) | Engine R9, own checks |
+| SLVT share | at most 32% | 1.67% of 753,685 cells | Engine R9, own checks |
+| Channels between tiles | at most 12 um | 9.936 to 10.368 um | Engine R9, own checks |
+| Static IR drop | 3% a rail over both levels | engine 1.22% VDD, 1.25% VSS, *estimate*; with the tile 1.59% and 1.69% | Engine R9 sign-off, integration figures |
+| Power on the workload at TT | reported | 383.1 mW, *estimate* (tiles 280.4, SRAMs 75.8, top 26.8) | Engine R9 sign-off |
+| Scan, four-state reset | full scan; no unknown control output | all 96,251 scan flops on the chains, every flush passes; four-state run passes on the final netlist | Engine R9, own checks |
+| DRC, LVS | clean | 0 violations; LVS 7 of 7 items | Engine R9 sign-off |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.1% and 98.5%; 28 of 30 and 20 of 20 | Engine R9 sign-off |
 
-## Targets and results
+Engine R9's run: synthesis to global route at d207590, detailed route (72 min, 0 violations), the
+ECO stage at f568f1c (before its repairs -46.2 ps, after its second route -2.5 ps and 3 pins over
+the slew limit), the slew stage at 12e57f6 (the 3 pins' LVT drivers to SLVT, no wire changed) and
+the final stage at 686802e (309 cells to SLVT, +37.0 ps). It was built stage by stage in one
+build folder, not by one `make signoff` from an empty folder; record
+`runs/rtl-fixes-shift-mode.rst`. The integration notes still give Engine R7's tables.
+
+## Targets and results of release 1.0
 
 Slack is at SS (0.63 V, 100 C) in the functional mode with 5% OCV and 30 ps of setup uncertainty,
 hold at FF with 8 ps. Figures marked *estimate* rest on the SRAM's typical-only Liberty, which
@@ -100,24 +122,32 @@ on that build with the scripts of the commit that added their records.
 
 ## Signed off and open
 
-Signed off: both levels, SIGNOFF PASS, the tile with 27 checks and the engine with 30 (DRC, LVS,
-levels and record among them), inside `make signoff` from an empty build folder at 21bc214, and
-again with `--release` and the outline goals, the tile with 28 checks and the engine with 30, inside
-the phased `make signoff` of 03c68fc on the same layouts (record
-`runs/engine-r7-make-signoff-phases.rst`). The tile's layout is also signed off on the current
-sources (SIGNOFF PASS under `--release`, 28 checks, in the `make signoff` of 26fde75). Every own check passes in both runs: flat timing and the flat clock, scan flush and four-state runs of both levels,
-the SLVT share, the channels, the sliced flops, the tile's floorplan and clock tree.
+Signed off on the current sources: Tile R8 (SIGNOFF PASS under `--release`, 28 checks) and Engine
+R9 (SIGNOFF PASS under `--release`, 30 checks, DRC, LVS, levels and record among them), with every
+own check passing on Engine R9 with Tile R8: flat timing in both modes at both corners, the flat
+clock at both corners, the scan flush and four-state runs on the final netlist, the SLVT share, the
+channels and the engine's floorplan, and on the tile the sliced flops, its floorplan and its clock
+tree (record `runs/rtl-fixes-shift-mode.rst`).
 
-Open, or met with a weakness that the release keeps:
-- The current sources are not signed off at the engine level, and the engine has not been laid out
-  with the current constraints. Engine R8 (the new RTL, the constraints of b3d6074) failed its
-  sign-off on shift slack, slew and record, and the flat clock skew at SS (record
-  `runs/rtl-fixes-shift-mode.rst`). The release's engine sign-off timed shift mode without the
-  flops behind clock gates; the flat timing check, which timed them, passed in shift mode
-  (+361.9 ps).
-- `make bench-engine` at 1b0ffbd noted that the bench's runs took 43 s in all, over the 40 s that
-  sign-off asks for, measured with the tile's flow running beside it; Engine R8's sign-off read
-  61.9 s beside the own checks, and its bench check passed.
+Release 1.0 (Engine R7 with Tile R8) was signed off at both levels inside `make signoff` from an
+empty build folder at 21bc214, and again with `--release` and the outline goals inside the phased
+`make signoff` of 03c68fc on the same layouts (record `runs/engine-r7-make-signoff-phases.rst`).
+
+Open, or met with a weakness:
+- Engine R9 was built stage by stage in one build folder, with two stages' scripts changed between
+  its stages, and its final stage run again in a copy of that folder; `make signoff` from an empty
+  folder has not run on the current commit.
+- The slew stage's routing branch (repair, then a new detailed route) has not run on Engine R9 and
+  is untried to the end: on Engine R8's database the router assigned tracks for every net and had
+  591 violations left in its second pass when the trial was stopped.
+- The clock floor of the ECO stage takes the tile's insertion to its latest flop as a constant
+  (169.8 ps at SS, Tile R8). A new tile layout needs that figure measured again.
+- The bench's runs took 68 s in all in Engine R9's sign-off (75 s in a run beside the own checks),
+  over the 40 s that sign-off asks for, and the bench check passed. The time was measured with the
+  own checks running beside it, not on an idle machine.
+- The integration notes give Engine R7's tables (pins, latencies, port slack, views, bumps), not
+  Engine R9's; `make integration` on the current build writes Engine R9's, which have not been
+  copied into the notes.
 - The release run took 6 h 32 min, not the 5 h 30 min aimed at, on a machine 20 to 35% slower per
   core than when the expected times (5 h 7 min to 5 h 27 min) were measured.
 - The view check fails at both levels, every corner and both modes (record
@@ -125,18 +155,20 @@ Open, or met with a weakness that the release keeps:
   the 5% derates out of their setup and hold arcs and have one late clock-to-output arc, so they are
   optimistic: at SS up to 18 ps at the tile's ports and 38 ps at the engine's inputs, 55 ps for hold
   at its outputs, and the insertion delay (542 ps) on `rst_n`. The engine's sign-off times the
-  tiles through these views; the flat timing check, which does not, passes (setup +16.8 ps where
-  sign-off reads +20.8 ps, hold +7.3 ps where it reads +14.0 ps). The integration notes give the
+  tiles through these views; the flat timing check, which does not, passes (Engine R7: setup
+  +16.8 ps where sign-off reads +20.8 ps, hold +7.3 ps where it reads +14.0 ps; Engine R9: setup
+  +31.5 ps where sign-off reads +37.0 ps, hold +7.3 ps where it reads +12.2 ps). The integration notes give the
   margins that the chip must add. Trial views written from derated library and SPEF copies agree
   within 5 ps at the tile and on 391 of 392 engine ports at SS (record
   `runs/engine-r7-view-derate-trial.rst`); they are not taken yet.
 - The mode SDCs of the views count their port budgets from the reference register at SS (late) and
   FF (early), so they are exact for setup at SS and hold at FF only.
-- The SRAM has only a typical Liberty. The engine's worst setup path at SS, the hold into the SRAMs,
-  the SRAM and engine power and the engine's IR drop are estimates. The power check adds the locked
+- The SRAM has only a typical Liberty. The hold into the SRAMs, the SRAM and engine power and the
+  engine's IR drop are estimates, and so was Engine R7's worst setup path at SS (Engine R9's worst
+  path does not touch an SRAM). The power check adds the locked
   4 mW a macro to the Liberty's 2.8 mW, so the SRAMs count about 6.9 mW each.
-- The SRAM clock pins come 83.0 ps ahead of the mean flop at SS (59.8 ps at FF), where the plan asks
-  for about 50 ps.
+- The SRAM clock pins come 80.2 ps ahead of the mean flop at SS in Engine R9 (58.1 ps at FF; 83.0 ps
+  at SS in Engine R7), where the plan asks for about 50 ps.
 - The trunk and H-tree are at minimum width and mostly on M6. The plan's double-width M7 is not met,
   because the kit's width table allows only the minimum width or five times it.
 - The odd-numbered tiles' earliest flops come up to 16.5 ps after their even neighbours'.
@@ -144,8 +176,9 @@ Open, or met with a weakness that the release keeps:
   second route about 43 ps.
 - Hold buffers are 8.7% of the cells flat (65,205, of which 88.5% sit on scan links), for 1.8% of
   the power (record `runs/engine-r7-hold-buffers.rst`). This is left for a later area and power job.
-- DRC samples 601 of the engine's 3,003 windows, and 399,151 markers in 18 rules that stock blocks
-  break too are not judged. The DRC time varies (3,304 s and 4,418 s on the same layout).
+- DRC samples 601 of the engine's 3,003 windows, and the markers in 18 rules that stock blocks
+  break too are not judged (399,151 in Engine R7, 398,603 in Engine R9). The DRC time varies
+  (3,304 s and 4,418 s on Engine R7's layout, 3,436 s on Engine R9's).
 - Two engine mutants survive, 6 in `ste_clock_gate` and 24 in `ste_act_root`; both are proved
   equivalent.
 - The west column of VDD bumps lies over a single VDD strap each, where the PDN script's comment
