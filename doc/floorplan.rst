@@ -329,7 +329,10 @@ registers.
 Status
 ------
 
-The built floorplan is Engine R7 with Tile R8, routed and signed off at both levels (SIGNOFF PASS).
+The built floorplan is Engine R7 with Tile R8 for release 1.0, and Engine R9 with Tile R8 for the
+current sources, each routed and signed off at both levels (SIGNOFF PASS). The figures below are
+Engine R7's; Engine R9's own checks read the same channels and 82.7 ps of skew across the
+hierarchy at SS (record ``runs/rtl-fixes-shift-mode.rst``).
 Its own floorplan checks pass: channels of 9.936 to 10.368 um, none of the 2,952 sliced flops
 outside its column on the routed tile, and the tile at 58.00% at its floorplan.
 
