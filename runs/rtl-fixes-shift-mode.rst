@@ -323,7 +323,7 @@ Sign-off of Engine R9, on the layout of 686802e, run alone but for the own check
   placed cells at the top, 622,045 vias, 0 DRC violations (398,603 markers in the rules that stock
   blocks break too), LVS 7 of 7 items, IR drop 1.25% (estimate), the bench's runs 68.2 s in all,
   lines 99.1%, branches 98.5%, mutants 93.3% and control mutants 100%.
-- The tile's sign-off (``--release -j 3``, inputs unchanged since b3d6074), beside Engine R9's ECO
+- The tile's sign-off at f568f1c (``--release -j 3``, inputs unchanged since b3d6074), beside Engine R9's ECO
   stage: SIGNOFF PASS with 28 checks, ``record`` among them, with the figures of Tile R8 (setup
   +28.2 ps, hold +7.3 ps, power 17.528 mW, 22,293 timed endpoints).
 

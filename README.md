@@ -45,7 +45,7 @@ and constraints have not changed since d207590):
 
 - Tile: its RTL is unchanged and the layout from an empty build folder at 1b0ffbd is Tile R8 again
   (same final netlist). Its sign-off on the current constraints reads SIGNOFF PASS under
-  `--release` with 28 checks (run at 12e57f6, the tile's inputs being those of b3d6074), with
+  `--release` with 28 checks (run at f568f1c, the tile's inputs being those of b3d6074), with
   shift hold +7.3 ps at FF and shift setup +9,028 ps at SS now that the gated flops are timed.
 - Engine: Engine R9, laid out from synthesis with the constraints of d207590, which bound
   `test_mode` as an asynchronous input (1 ns, no hold check) in shift and flow mode so that the flow
@@ -53,20 +53,17 @@ and constraints have not changed since d207590):
   among them, after a run of its own with `--only slack,exceptions,constrained,clocks --record`
   renewed the timing figures of `runs/signoff.csv`. Every own check passes on it, the view check
   aside (below). The layout picture is `doc/images/engine_r9_routed.png`.
-- Engine R8, the first layout of the new RTL, failed its sign-off on shift slack (`test_mode` then
-  had an input delay against clk and fell under the crossing bound at the APB block's gates), slew
-  (18 loads of one net that the ECO stage's second route made) and record, and the own flat clock
-  check at SS (123.5 ps of skew across the hierarchy). Engine R9's flow adds a clock floor for the
-  top's early registers and a slew stage after the ECO stage, and the final stage's threshold swaps
-  keep 35 ps where they kept 20: with 20 ps, Engine R9's own flat timing check at SS failed by
-  5.4 ps on `m_axis_tready` while sign-off's slack passed.
+- Engine R9's flow delays the top's early registers to a clock floor in the ECO stage, moves the
+  LVT drivers of pins over the slew limit to SLVT in a slew stage after it, and keeps 35 ps of
+  setup margin in the final stage's threshold swaps. An earlier layout of these sources, Engine R8,
+  did not sign off (record `runs/rtl-fixes-shift-mode.rst`).
 
 | Target | Specification | Engine R9 with Tile R8 | Run |
 |---|---|---|---|
 | Layer-tile cycles, bit-exact | 40,000 at N = 6; every bench run passes | 36,791; 14 of 14 runs | Engine R9 sign-off |
 | Engine setup at SS | no violation | +37.0 ps (`u_act_root.read_macro_hi[0]` to `bc_data[13]`); shift +270.2 ps | Engine R9 sign-off |
 | Engine hold at FF | no violation | +12.2 ps (shift +12.2 ps) | Engine R9 sign-off |
-| Tile setup at SS, hold at FF | no violation | +28.2 ps, +7.3 ps | Tile R8 sign-off at 12e57f6 |
+| Tile setup at SS, hold at FF | no violation | +28.2 ps, +7.3 ps | Tile R8 sign-off at f568f1c |
 | Flat timing across the hierarchy | no violation | setup +31.5 ps (shift +237.7 ps), hold +7.3 ps (shift +7.3 ps) | Engine R9, own checks |
 | Port budgets, port skew | met in every mode and corner | met; port skew 24.4 ps | Engine R9 sign-off (slack, sdc, clocks) |
 | Clock insertion at SS | at most 600 ps | 581.2 ps (440.5 ps at FF) | Engine R9, own checks |
