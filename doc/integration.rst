@@ -9,10 +9,10 @@ AXI4-Stream port on each side and the test ports, all on the west and east edges
 pair that is fed from bumps over the block. The ports, registers and packet formats are in the
 Antakya-STE interface, and the floorplan is derived in the Engine floorplan document.
 
-Every figure in these notes comes from the signed-off build, Engine R7 with Tile R8, and names
-that run. The release run of release 1.0 (commit 855ffff, record ``runs/release-1.0.rst``) printed
-the same integration figures, file paths aside. The measured tables are printed by the scripts that ``flow/checks/integration.mk``
-runs, so they can be printed again from any other build (see Measuring the figures).
+Every figure in these notes comes from the layout that the current sources build, Engine R9 with
+Tile R8, and from their sign-off runs (record ``runs/rtl-fixes-shift-mode.rst``). The measured
+tables are printed by the scripts that ``flow/checks/integration.mk`` runs, so they can be printed
+again from any other build (see Measuring the figures).
 
 Pins
 ----
@@ -23,7 +23,7 @@ the height of the band (127.17 to 257.04 um), the input on the west edge and the
 east edge, and the test pins are on the west edge above the band. Every bus has bit 0 at its
 south end, and no other pin lies inside a bus.
 
-.. list-table:: Pins of Engine R7 (``flow/checks/port_map.tcl`` on the final database)
+.. list-table:: Pins (``flow/checks/port_map.tcl`` on the final database)
    :header-rows: 1
    :widths: 34 8 8 26 12
 
@@ -113,9 +113,9 @@ south end, and no other pin lies inside a bus.
      - 156.684 to 229.836
      - 0.576
 
-The same script reads the abstract LEF that ``make views`` wrote from Engine R7 and compares its
-394 signal pins with the final database shape by shape. They are equal, so the table holds for the
-LEF as well.
+The same script reads the abstract LEF that ``make views`` wrote from the final database and
+compares its 394 signal pins with the database shape by shape. They are equal, so the table holds
+for the LEF as well.
 
 Clocks
 ------
@@ -134,7 +134,7 @@ registers of that clock (the SDC takes the register nearest that mean as its ref
 the next table gives as the reference. The port registers themselves lie within 20 ps of it at
 every corner.
 
-.. list-table:: Clock latency from the pin in ps, Engine R7 with Tile R8 (``flow/checks/port_latency.tcl``, final database with its SPEF and the tile views)
+.. list-table:: Clock latency from the pin in ps (``flow/checks/port_latency.tcl``, final database with its SPEF and the tile views)
    :header-rows: 1
    :widths: 10 18 12 12 12 12 14
 
@@ -148,83 +148,83 @@ every corner.
    * - SS
      - ``s_axis_`` (``clk``)
      - 133
-     - 502.4
-     - 507.6
-     - 529.6
-     - 521.7
+     - 497.8
+     - 508.9
+     - 524.1
+     - 517.5
    * - SS
      - ``m_axis_`` (``clk``)
      - 141
-     - 508.1
-     - 518.3
-     - 541.2
-     - 521.7
+     - 503.5
+     - 513.7
+     - 526.8
+     - 517.5
    * - SS
      - ``apb_`` (``pclk``)
      - 62
      - 117.0
-     - 121.0
-     - 123.9
-     - 120.8
+     - 120.3
+     - 122.4
+     - 120.4
    * - TT
      - ``s_axis_`` (``clk``)
      - 133
-     - 419.0
-     - 424.1
-     - 444.1
-     - 435.8
+     - 416.4
+     - 424.5
+     - 439.7
+     - 432.0
    * - TT
      - ``m_axis_`` (``clk``)
      - 141
-     - 424.7
-     - 431.7
-     - 452.8
-     - 435.8
+     - 418.8
+     - 428.0
+     - 442.0
+     - 432.0
    * - TT
      - ``apb_`` (``pclk``)
      - 62
      - 86.9
-     - 90.7
-     - 92.8
-     - 90.7
+     - 90.1
+     - 92.3
+     - 90.4
    * - FF
      - ``s_axis_`` (``clk``)
      - 133
-     - 375.7
-     - 380.8
-     - 400.6
-     - 391.2
+     - 374.7
+     - 381.0
+     - 395.9
+     - 387.7
    * - FF
      - ``m_axis_`` (``clk``)
      - 141
-     - 381.2
-     - 386.3
-     - 407.2
-     - 391.2
+     - 374.5
+     - 383.3
+     - 398.4
+     - 387.7
    * - FF
      - ``apb_`` (``pclk``)
      - 62
      - 71.6
-     - 75.5
-     - 78.8
-     - 75.6
+     - 74.9
+     - 78.4
+     - 75.2
 
 A register's latency is the midpoint of the early and late arrival of the rising edge at its clock
 pin, with the 5% OCV derates, which is how the reference itself is measured. The figures include
 the BUFx4 driver that the constraints assume at every input. With ``ENGINE_VIEW=1``, which leaves
-the drivers out as the views do, the same script gives references of 511.8 ps on ``clk`` and
-100.8 ps on ``pclk`` at SS. The sign-off run of Engine R7 reports the same references (521.7 ps and
-120.8 ps at SS) from its own extraction.
+the drivers out as the views do, the same script gives references of 507.6 ps on ``clk`` and
+100.4 ps on ``pclk`` at SS. Sign-off reports the same references as the table (517.5 ps and
+120.4 ps at SS) from its own extraction.
 
 Clocks of the neighbours
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The engine closes timing against neighbours that see the clock exactly at the reference. A
 neighbour of ``s_axis_`` or ``m_axis_`` must therefore be clocked from the chip's tree with the
-same latency as the engine's registers, that is 521.7 ps after the engine's ``clk`` pin at SS,
-435.8 ps at TT and 391.2 ps at FF. A neighbour timed from the ``clk`` pin instead sees the engine's
+same latency as the engine's registers, that is 517.5 ps after the engine's ``clk`` pin at SS,
+432.0 ps at TT and 387.7 ps at FF. A neighbour timed from the ``clk`` pin instead sees the engine's
 outputs late by that latency, even though the engine itself closes timing. The APB master must be
-clocked likewise, 120.8 ps, 90.7 ps and 75.6 ps after the ``pclk`` pin.
+clocked likewise, 120.4 ps, 90.4 ps and 75.2 ps after the ``pclk`` pin.
 
 Within its budget a neighbour must launch data so that it reaches the engine's pin at most 450 ps
 (``s_axis_``), 400 ps (``m_axis_tready``) or 4.0 ns (APB) after its clock edge, and it must need at
@@ -238,7 +238,7 @@ it from the input hold and the output setup. The slack of the port paths therefo
 tolerance on the neighbour's clock. The slacks include the 30 ps setup and 8 ps hold uncertainty
 and the OCV derates.
 
-.. list-table:: Slack of the port paths in ps, functional mode, Engine R7 with Tile R8 (``flow/checks/port_latency.tcl``)
+.. list-table:: Slack of the port paths in ps, functional mode (``flow/checks/port_latency.tcl``)
    :header-rows: 1
    :widths: 10 18 18 18 18 18
 
@@ -250,60 +250,60 @@ and the OCV derates.
      - Output hold
    * - SS
      - ``s_axis_``
-     - 110.7
-     - 105.1
-     - 247.1
-     - 187.0
+     - 76.2
+     - 112.8
+     - 209.6
+     - 171.4
    * - SS
      - ``m_axis_``
-     - 40.5
-     - 90.2
-     - 265.7
-     - 89.5
+     - 74.0
+     - 96.0
+     - 294.2
+     - 84.3
    * - SS
      - ``apb_``
-     - 5,590.4
-     - 54.3
-     - 5,826.1
-     - 96.7
+     - 5,559.0
+     - 52.6
+     - 5,816.3
+     - 94.0
    * - TT
      - ``s_axis_``
-     - 216.4
-     - 62.8
-     - 327.9
-     - 133.6
+     - 206.5
+     - 64.9
+     - 292.4
+     - 128.8
    * - TT
      - ``m_axis_``
-     - 160.8
-     - 55.2
-     - 350.9
-     - 58.5
+     - 185.0
+     - 59.2
+     - 379.9
+     - 55.5
    * - TT
      - ``apb_``
-     - 5,697.9
-     - 35.2
-     - 5,871.0
-     - 67.6
+     - 5,679.2
+     - 33.9
+     - 5,864.9
+     - 65.4
    * - FF
      - ``s_axis_``
-     - 274.8
-     - 34.4
-     - 372.4
-     - 102.8
+     - 266.7
+     - 35.0
+     - 339.5
+     - 103.8
    * - FF
      - ``m_axis_``
-     - 226.0
-     - 34.3
-     - 394.7
-     - 39.5
+     - 242.5
+     - 34.1
+     - 419.4
+     - 39.1
    * - FF
      - ``apb_``
-     - 5,759.0
-     - 20.0
-     - 5,894.9
-     - 48.8
+     - 5,746.1
+     - 20.2
+     - 5,890.6
+     - 46.9
 
-.. list-table:: Clock of the neighbours against the reference, least over the three corners, Engine R7 with Tile R8 (``flow/checks/port_latency.tcl``)
+.. list-table:: Clock of the neighbours against the reference, least over the three corners (``flow/checks/port_latency.tcl``)
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -312,17 +312,17 @@ and the OCV derates.
      - Early by at most
      - Binding paths
    * - ``s_axis_``
-     - 102.8 ps
-     - 34.4 ps
-     - late by the hold of ``s_axis_tready``, early by the input hold, both at FF
+     - 76.2 ps
+     - 35.0 ps
+     - late by the input setup at SS (``s_axis_tvalid``), early by the input hold at FF
    * - ``m_axis_``
-     - 39.5 ps
-     - 34.3 ps
-     - late by the output hold at FF (the setup of ``m_axis_tready`` at SS allows 40.5 ps), early by
+     - 39.1 ps
+     - 34.1 ps
+     - late by the output hold at FF (the setup of ``m_axis_tready`` at SS allows 74.0 ps), early by
        the hold of ``m_axis_tready`` at FF
    * - APB master
-     - 48.8 ps
-     - 20.0 ps
+     - 46.9 ps
+     - 20.2 ps
      - late by the output hold, early by the input hold, both at FF
 
 A chip tree that holds every stream neighbour within 34 ps of the reference therefore meets both
@@ -404,7 +404,7 @@ functional clocks run. The SDC is read without the port drivers (``ENGINE_VIEW``
 ``STE_VIEW``), because ``write_timing_model`` would otherwise add the clock driver's delay to every
 arc. The arcs that this gives are listed below, and they are the same at the three corners.
 
-.. list-table:: Arcs of the engine's views, Engine R7 (``flow/checks/integration_figures.py views``)
+.. list-table:: Arcs of the engine's views (``flow/checks/integration_figures.py views``)
    :header-rows: 1
    :widths: 55 45
 
@@ -419,27 +419,27 @@ arc. The arcs that this gives are listed below, and they are the same at the thr
      - setup and hold to ``pclk``
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``apb_irq``
      - clock to output from ``pclk``
-   * - ``rst_n``, ``presetn``
-     - setup to ``clk`` and to ``pclk`` (the 1 ns bound on the raw reset wires), no hold
+   * - ``rst_n``, ``presetn``, ``test_mode``
+     - setup to ``clk`` and to ``pclk`` (the 1 ns bound on the asynchronous inputs), no hold
    * - ``scan_in[15:0]``, ``scan_in[16]``
      - hold to ``clk`` and to ``pclk`` only
    * - ``scan_out[15:0]``, ``scan_out[16]``
      - clock to output from ``clk`` and from ``pclk``
-   * - ``scan_en``, ``test_mode``
+   * - ``scan_en``
      - none
    * - ``apb_paddr[1:0]``, ``apb_pwdata[31:15]``, ``apb_pstrb[3:2]``, ``s_axis_tuser[3:1]``
      - none (unused inputs, see the interface)
 
-The views of release 1.0 were written from constraints whose flow mode set false paths from
-``scan_en`` and ``test_mode`` and a false setup path from ``scan_in``, so those arcs are missing
-from the engine's views. Shift mode times ``scan_en`` and ``scan_in`` at sign-off against the
+The flow mode times the shift paths at the functional clock, so it sets a false path from
+``scan_en`` and a false setup path from ``scan_in``. The engine's views therefore have no arc on
+``scan_en`` and only hold arcs on ``scan_in``. Shift mode times both at sign-off against the
 2.0 ns budget of every port, so a chip that delivers them within 2.0 ns of the shift clock's
-reference meets them. The current constraints bound ``test_mode`` in shift and flow mode as an
-asynchronous input (1 ns on the wire from the port, no hold check) and hold it at 0 in functional
-mode, so it must be settled before the first shift clock; no engine view has been written from
-them yet. The tile's views, whose SDC keeps those paths in the flow mode,
-have setup and hold on every input (``scan_en``, ``test_mode`` and ``scan_in`` among them) and clock
-to output on ``ga_data``, ``ga_valid`` and ``scan_out``.
+reference meets them. ``test_mode`` is bounded in the flow and shift modes as an asynchronous
+input, with 1 ns on the wire from the port and no hold check, like the resets, and the views give
+it the same setup arcs to both clocks. Functional mode holds it at 0, so it must be settled before
+the first shift clock and held through the whole shift. The tile's views, whose SDC keeps the test
+paths in the flow mode, have setup and hold on every input (``scan_en``, ``test_mode`` and
+``scan_in`` among them) and clock to output on ``ga_data``, ``ga_valid`` and ``scan_out``.
 
 The constraints carry 5% OCV (early 0.95, late 1.05), 30 ps of setup and 8 ps of hold
 uncertainty on both clocks, and a derate of 10% on the SRAM cells, whose Liberty is typical only.
@@ -451,27 +451,33 @@ registers and a few clock gates), so no arc of the engine's views rests on the S
 The views are optimistic against the layouts. The view check (``flow/checks/view_check.tcl``, run
 by ``make views`` and ``make signoff``) times every port on the final database with its SPEF and
 through the Liberty in a one-instance wrapper, under the same constraints, and fails where the two
-differ by more than 5 ps. On Engine R7 and Tile R8 it fails at every corner and mode (record
-``runs/engine-r7-view-check.rst``). The view's setup and hold constraints leave out the 5% derates
-of the block's own paths, and a derate that the chip sets on the instance does not reach them. Each
-output has one clock-to-output arc, built from the late paths, which hold analysis also uses. At SS
-the engine's inputs come out about 35 to 38 ps better through the view than on the layout, and
-hold at the outputs up to 55 ps better (``s_axis_tready``). ``rst_n`` and ``presetn`` come out
-better by the clock's insertion delay (542 ps and 104 ps), because their 1 ns bound ignores the
-clock latency while the view's recovery arc subtracts it. Until the views carry the derates and
-separate early and late arcs, the chip must time the engine's ports with that much more margin, or
-time the engine from its netlist and SPEF.
+differ by more than 5 ps. It fails at every corner and mode at both levels (verdicts in
+``build/views/checks.txt``, cause in record ``runs/engine-r7-view-check.rst``). At SS in
+functional mode 332 of the engine's 392 ports differ, and at FF 297. The view's setup and hold
+constraints leave out the 5% derates of the block's own paths, and a derate that the chip sets on
+the instance does not reach them. Each output has one clock-to-output arc, built from the late
+paths, which hold analysis also uses. At SS the engine's stream inputs come out 34 to 44 ps better
+through the view than on the layout (``s_axis_tvalid`` the most), and the hold of
+``s_axis_tready`` 90 ps better (50 ps at FF).
+``rst_n`` and ``presetn`` come out better by about the clock's insertion delay (544 ps and 104 ps),
+because their 1 ns bound ignores the clock latency while the view's recovery arc subtracts it, and
+``test_mode`` in shift mode by 419 ps for the same reason. The setup of ``scan_in`` in shift mode
+is timed on the layout only, because the view has no setup arc for it. Until the views carry the
+derates and separate early and late arcs, the chip must time the engine's ports with that much more
+margin, or time the engine from its netlist and SPEF.
 
 The mode SDCs give every port budget as a number, counted from the reference register's arrival at
 SS for the late budgets and at FF for the early ones. They are exact for setup at SS and hold at
-FF, the checks that sign-off judges. At TT, for setup at FF or for hold at SS the reference moves
-(the late arrival at the ``clk`` reference register is 560.2 ps at SS and 467.2 ps at TT, the early one 363.3 ps at FF),
-and the budgets are off by up to about 140 ps at the engine.
+FF, the checks that sign-off judges. At TT, for setup at FF or for hold at SS the reference moves,
+and the budgets are off by up to about 140 ps at the engine. The ``clk`` reference register's clock
+arrives 552.7 ps late and 482.3 ps early at SS, and 415.2 ps late and 360.3 ps early at FF.
 
-Figures that rest on the SRAM's typical-only model are estimates. In Engine R7 these are the setup
-slack at SS (+20.8 ps, on a path from the read data of ``u_sram_w4`` into the weight root), the
-SRAMs' power and with it the engine's total, and the engine's IR drop. The hold slack (+14.0 ps at
-FF) and the tile's figures do not involve an SRAM.
+Figures that rest on the SRAM's typical-only model are estimates. These are the SRAMs' power and
+with it the engine's total, and the engine's IR drop. The worst setup path at SS (+37.0 ps) runs
+between two registers of the activation root (``u_act_root.read_macro_hi[0]`` to
+``bc_data[13]``), but the paths from the read data of ``u_sram_w4`` into the weight root follow
+at +37.2 ps, so a slower SRAM would set the engine's setup slack. The hold slack (+12.2 ps at FF, from
+``u_input_stream.weights_valid``) and the tile's figures do not involve an SRAM.
 
 Supply
 ------
@@ -488,7 +494,7 @@ The grid's M9 straps run vertically, 1.6 um wide at a pitch of 10 um, 76 of each
 straps horizontally (38 VDD, 39 VSS). The abstract gives as supply pins only the M9 straps that lie
 under a bump pad of their own rail, where the chip's bumps land:
 
-.. list-table:: Supply pins in the abstract LEF of Engine R7 (``flow/checks/port_map.tcl``)
+.. list-table:: Supply pins in the abstract LEF (``flow/checks/port_map.tcl``)
    :header-rows: 1
    :widths: 12 10 22 16 40
 
@@ -515,7 +521,7 @@ both directions, so that the two rails form a checkerboard. Each pad feeds the g
 points from the database, and they stand as the ``[power]`` sources of the engine's sign-off
 configuration.
 
-.. list-table:: Bump feed points of the IR figure, Engine R7 (``engine_bumps.tcl`` on the final database, ``flow/checks/integration_figures.py bumps``)
+.. list-table:: Bump feed points of the IR figure (``engine_bumps.tcl`` on the final database, ``flow/checks/integration_figures.py bumps``)
    :header-rows: 1
    :widths: 12 18 22 48
 
@@ -547,7 +553,7 @@ own sign-off run on the same workload. Each SRAM counts with the power of its ty
 the specification's 4 mW a macro (``macro_mw`` in the limits) is added to it. The SRAM figures are
 therefore estimates, and so is the engine's total.
 
-.. list-table:: Power at TT on the workload, Engine R7 and Tile R8 sign-off (``flow/checks/integration_figures.py power``)
+.. list-table:: Power at TT on the workload, from both sign-off reports (``flow/checks/integration_figures.py power``)
    :header-rows: 1
    :widths: 34 20 20 26
 
@@ -560,7 +566,7 @@ therefore estimates, and so is the engine's total.
      - 1.236
      - 16 x 17.53 mW (Tile R8)
    * - SRAMs, from their Liberty (estimate)
-     - 31.80
+     - 31.79
      - 1.418
      - 11 macros, typical only
    * - SRAMs, 4 mW a macro (estimate)
@@ -568,18 +574,18 @@ therefore estimates, and so is the engine's total.
      - 0
      - 11 x 4.0 mW
    * - Top's own cells
-     - 26.79
-     - 0.161
-     - clock tree 7.56, registers 6.06, logic 13.17
+     - 26.83
+     - 0.169
+     - clock tree 7.62, registers 6.04, logic 13.17
    * - Engine (estimate)
-     - 383.03
-     - 2.814
-     - sign-off's figure is 383.03 mW
+     - 383.06
+     - 2.822
+     - sign-off's figure is 383.06 mW
 
 The static IR drop limit of 3% per rail is shared as 0.5% in the tile and 2.5% in the engine,
 because the tile's drop adds to the engine's at the tile's supply pins.
 
-.. list-table:: Static IR drop at TT, Tile R8 and Engine R7 sign-off (``flow/checks/integration_figures.py power``)
+.. list-table:: Static IR drop at TT, from both sign-off reports (``flow/checks/integration_figures.py power``)
    :header-rows: 1
    :widths: 12 28 34 26
 
@@ -589,11 +595,11 @@ because the tile's drop adds to the engine's at the tile's supply pins.
      - Sum (limit 3%)
    * - VDD
      - 0.37% (2.56 mV)
-     - 1.23% (8.59 mV)
+     - 1.22% (8.54 mV)
      - 1.59%
    * - VSS
      - 0.43% (3.03 mV)
-     - 1.26% (8.82 mV)
+     - 1.25% (8.78 mV)
      - 1.69%
 
 The engine's worst point on both rails is at ``clk_north_2_sram`` (281.2, 232.5 um), at the north
@@ -606,13 +612,13 @@ Test
 Scan is full mux-D on SDFH cells, which have only inverting outputs, so each flop inverts the bit
 that it passes on. In scan shift both clocks run at 100 MHz with ``scan_en`` and ``test_mode`` at
 1, and in functional mode both are held at 0. ``test_mode`` opens every clock gate, and it reaches
-nothing but their test enables (731 of them across the engine and its tiles, in the flat timing
-check of Engine R7 in shift mode). Chains 0 to 15 are on ``clk``, each a segment of the top,
+nothing but their test enables, 732 of them across the engine and its tiles (76 in the top and 41
+in each tile). Chains 0 to 15 are on ``clk``, each a segment of the top,
 a lockup latch and the four chains of one tile in the order 0 to 3. The latch is transparent while
 ``clk`` is low, so the tile's first flop takes the old bit at the edge where the top's last flop
 changes, whatever the skew between them. Chain 16 is on ``pclk`` and holds only top flops.
 
-.. list-table:: Scan chains of Engine R7 with Tile R8 (``flow/checks/scan_chains.tcl`` on the final databases)
+.. list-table:: Scan chains (``flow/checks/scan_chains.tcl`` on the final databases)
    :header-rows: 1
    :widths: 16 10 14 12 20 12 16
 
@@ -668,18 +674,17 @@ default to the build folder, as those of the own checks do, and can point at ano
 
 ``make signoff`` runs it as its last step.
 
-For Engine R7 with Tile R8 it ran on the build folder and the sign-off reports of the second
-from-empty ``make signoff`` (commit 21bc214). The engine's LEF and the Liberty views of both levels
-came from ``make views`` on an earlier build folder of the same layouts, whose netlists and tile
-views are byte for byte those of that build. It took 2 min 54 s on two threads and held at most
-1.3 GB. The port latency runs one OpenROAD session for each corner on the final database, its SPEF
-and the tile's Liberty views, and it stops if a loaded net has no parasitics. The power and IR
+For these notes it ran on the build folder of the layouts, with the views that ``make views`` wrote
+from them and the reports of both sign-off runs. It took 2 min 16 s on two threads and held at
+most 1.3 GB. The port latency runs one OpenROAD session for each corner on the final database, its
+SPEF and the tile's Liberty views, and it stops if a loaded net has no parasitics. The power and IR
 figures are read from the sign-off reports of both levels, and the power split must add up to
 sign-off's total. ``make -f flow/checks/integration.mk integration-tests`` runs each script on a
-bad input, and each stopped with its error on Engine R7 (the tile's SPEF given for the engine's,
-the tile's LEF for the engine's, the engine's database for the tile's, the tile's report for the
-engine's, one feed point moved, and an SDC for a Liberty view).
+bad input, and each stopped with its error (the tile's SPEF given for the engine's, the tile's LEF
+for the engine's, the engine's database for the tile's, a tile whose first clock gate has its test
+enable cut off, the tile's report for the engine's, one feed point moved, and an SDC for a Liberty
+view).
 
 Not checked here: the chip-level timing of the engine from its views, and the package's bumps
 themselves, which the IR figure only assumes. The view check above compares the Liberty views with
-the layouts port by port, and it fails (record ``runs/engine-r7-view-check.rst``).
+the layouts port by port, and it fails (see Timing views).

@@ -371,8 +371,65 @@ checks, ``record`` among them (03:51 to 04:35). Its other figures equal release 
 17.528 mW), with 22,293 timed endpoints against 22,252. Its own checks passed as before, and its view
 check failed with the same counts.
 
+Integration figures
+-------------------
+
+The integration notes were moved from Engine R7's figures to Engine R9's. ``make -f
+flow/checks/integration.mk integration`` ran again on the build folder of Engine R9 with Tile R8,
+with the views that ``make views`` wrote from it at 686802e and the sign-off reports above. It took
+2 min 16 s on two threads and held at most 1.26 GB, and every figure equals that of the run inside
+the sign-off lane. ``scan_chains.tcl`` now also prints the clock gates that ``test_mode`` reaches:
+
+.. code-block:: text
+
+   scan chains: tile, test_mode reaches all 41 clock gates' test enables
+   scan chains: engine, test_mode reaches all 76 clock gates' test enables and 16 tile pins, 732 clock gates in all
+
+``make -f flow/checks/integration.mk integration-tests`` passed 7 of 7 cases in 34 s. The new case
+cuts the first clock gate's test enable off in a copy of the tile's database and stops the script
+with ``FAIL test_mode reaches 40 of 41 clock gates' test enables``. ``port_latency.tcl`` at SS with
+``ENGINE_VIEW=1`` gives references of 507.6 ps on ``clk`` and 100.4 ps on ``pclk``.
+
+.. list-table:: Figures of the integration notes that changed
+   :header-rows: 1
+
+   * - Figure
+     - Engine R7
+     - Engine R9
+   * - ``clk`` reference at SS, TT, FF (ps)
+     - 521.7, 435.8, 391.2
+     - 517.5, 432.0, 387.7
+   * - ``pclk`` reference at SS, TT, FF (ps)
+     - 120.8, 90.7, 75.6
+     - 120.4, 90.4, 75.2
+   * - ``s_axis_`` neighbour, late and early by at most (ps)
+     - 102.8, 34.4
+     - 76.2, 35.0
+   * - ``m_axis_`` neighbour, late and early by at most (ps)
+     - 39.5, 34.3
+     - 39.1, 34.1
+   * - APB master, late and early by at most (ps)
+     - 48.8, 20.0
+     - 46.9, 20.2
+   * - View arcs of ``test_mode``
+     - none
+     - setup to ``clk`` and ``pclk``, no hold
+   * - View check at SS, functional mode: stream inputs, ``s_axis_tready`` hold, ``rst_n`` (ps)
+     - 35 to 38, 55, 542
+     - 34 to 44, 90, 544
+   * - Power, top's own cells (mW)
+     - 26.79
+     - 26.83
+   * - Engine IR drop, VDD and VSS
+     - 1.23%, 1.26%
+     - 1.22%, 1.25%
+
+The pins, supply pins, bump feed points and scan chains are unchanged. The 34 ps within which a chip
+tree must hold every stream neighbour still holds. The clock gates' count was 731 in the earlier
+text, which took it from Engine R7's flat timing check. It was not counted again on Engine R7.
+
 Not run
 -------
 
 ``make signoff`` from an empty build folder on the current commit; the slew stage's routing branch
-to its end; the bench's total time on an idle machine; the integration notes' tables for Engine R9.
+to its end; the bench's total time on an idle machine.

@@ -74,8 +74,9 @@ integration-views:
 	$(call integration_run,views,$(INTEGRATION_FIGURES) views $(INTEGRATION_LIBERTY))
 
 # Each script on a bad input, which must stop it with its FAIL line: the tile's parasitics for
-# the engine, the tile's LEF for the engine's, the engine for the tile, the tile's report for the
-# engine's, one feed point moved, and an SDC for a Liberty view.
+# the engine, the tile's LEF for the engine's, the engine for the tile, a tile clock gate whose
+# test enable is cut off, the tile's report for the engine's, one feed point moved, and an SDC
+# for a Liberty view.
 INTEGRATION_TEST_LOG := $(INTEGRATION_LOG)/tests
 
 define integration_case
@@ -102,6 +103,10 @@ integration-tests:
 	  INTEGRATION_ENGINE_LEF=$(INTEGRATION_TILE_VIEWS)/ste_tile.lef)
 	$(call integration_case,scan,^FAIL tile chain 0 ends,integration-scan,\
 	  INTEGRATION_TILE_ODB=$(INTEGRATION_ENGINE_ODB))
+	DOCTOR_CASE=test_enable DOCTOR_IN=$(INTEGRATION_TILE_ODB) DOCTOR_OUT=$(INTEGRATION_TEST_LOG)/tile_test_enable.odb \
+	  $(INTEGRATION_OR) $(INTEGRATION_ROOT)/tests/checks/doctor.tcl >$(INTEGRATION_TEST_LOG)/doctor_test_enable.log 2>&1
+	$(call integration_case,test_enable,^FAIL test_mode reaches [0-9]+ of [0-9]+ clock gates,integration-scan,\
+	  INTEGRATION_TILE_ODB=$(INTEGRATION_TEST_LOG)/tile_test_enable.odb)
 	$(call integration_case,power,^FAIL the split adds up,integration-power,\
 	  INTEGRATION_SIGNOFF=$(INTEGRATION_TEST_LOG)/signoff)
 	$(call integration_case,bumps,^FAIL VDD: the feed points,integration-bumps,\

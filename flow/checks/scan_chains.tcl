@@ -149,6 +149,50 @@ proc left_out {block} {
   return [list $count $masters]
 }
 
+# Clock-gate test enables reached from the test_mode port through buffers and inverters, and the
+# tile pins that it feeds. A clock gate whose SE pin hangs elsewhere would stay closed in shift.
+proc test_enables {block} {
+  set bterm [$block findBTerm test_mode]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    puts "FAIL no port test_mode with a net"
+    exit 1
+  }
+  set gates 0
+  set tiles 0
+  set nets [list [$bterm getNet]]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [master_of $iterm]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match ICG* $master] && $pin eq "SE"} {
+        incr gates
+      } elseif {[[$inst getMaster] isBlock] && $pin eq "test_mode"} {
+        incr tiles
+      } elseif {[regexp {^(BUF|HB|INV)} $master] && $pin eq "A"} {
+        set output [$inst findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  set all 0
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      incr all
+    }
+  }
+  if {$gates != $all} {
+    puts "FAIL test_mode reaches $gates of $all clock gates' test enables"
+    exit 1
+  }
+  return [list $gates $tiles]
+}
+
 # tile chains
 set tile_db [odb::dbDatabase_create]
 odb::read_db $tile_db $tile_odb
@@ -168,6 +212,8 @@ for {set chain 0} {$chain < 4} {incr chain} {
 }
 lassign [left_out $tile_block] count masters
 puts "scan chains: tile, $tile_flops flops on the four chains, $count flops on none ($masters)"
+lassign [test_enables $tile_block] tile_gates tiles
+puts "scan chains: tile, test_mode reaches all $tile_gates clock gates' test enables"
 
 # engine chains
 read_db $engine_odb
@@ -195,4 +241,7 @@ for {set chain 0} {$chain < 17} {incr chain} {
 }
 lassign [left_out $block] count masters
 puts "scan chains: engine, $count top flops on no chain ($masters)"
+lassign [test_enables $block] gates tiles
+puts "scan chains: engine, test_mode reaches all $gates clock gates' test enables and $tiles tile pins,\
+  [expr {$gates + $tiles * $tile_gates}] clock gates in all"
 puts [format "scan chains: longest chain %d flops, %.2f us a load at 100 MHz" $longest [expr {$longest * 0.01}]]

@@ -91,6 +91,16 @@ switch $case {
     write_verilog -remove_cells $physical $::env(DOCTOR_OUT)
     exit
   }
+  test_enable {
+    # the first clock gate's test enable is cut off from test_mode
+    foreach inst [$block getInsts] {
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        break
+      }
+    }
+    [$inst findITerm SE] disconnect
+    puts "doctor: [$inst getName]/SE disconnected"
+  }
   default {
     error "unknown DOCTOR_CASE $case"
   }

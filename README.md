@@ -8,9 +8,9 @@ in `model/`. Sixteen identical tiles (four output channels each) sit in two rows
 central band that holds eleven 256x256 SRAMs, the sequencer, the broadcast and gather roots, the APB
 block and the two 128-bit AXI4-Stream ports. It is built on ASAP7 at 1.0 GHz in two levels, the
 hardened tile (`ste_tile`, 85.104 x 118.26 um) and the engine (`ste_engine`, 768.96 x 384.48 um),
-with 753,377 placed cells when the tiles are counted flat.
+with 753,685 placed cells when the tiles are counted flat.
 
-<img src="doc/images/engine_routed.png" width="640" alt="Routed engine (Engine R7): the top's metals M2 to M7 with the supply straps, tiles and SRAMs as outlines">
+<img src="doc/images/engine_r9_routed.png" width="640" alt="Routed engine (Engine R9): the top's metals M2 to M7 with the supply straps, tiles and SRAMs as outlines">
 
 The specification, the interface, the floorplan, the tile budgets, the integration notes and the
 design review are in `doc/`. Chip integration starts from the integration notes.
@@ -81,7 +81,7 @@ ECO stage at f568f1c (before its repairs -46.2 ps, after its second route -2.5 p
 the slew limit), the slew stage at 12e57f6 (the 3 pins' LVT drivers to SLVT, no wire changed) and
 the final stage at 686802e (309 cells to SLVT, +37.0 ps). It was built stage by stage in one
 build folder, not by one `make signoff` from an empty folder; record
-`runs/rtl-fixes-shift-mode.rst`. The integration notes still give Engine R7's tables.
+`runs/rtl-fixes-shift-mode.rst`.
 
 ## Targets and results of release 1.0
 
@@ -142,20 +142,17 @@ Open, or met with a weakness:
 - The bench's runs took 68 s in all in Engine R9's sign-off (75 s in a run beside the own checks),
   over the 40 s that sign-off asks for, and the bench check passed. The time was measured with the
   own checks running beside it, not on an idle machine.
-- The integration notes give Engine R7's tables (pins, latencies, port slack, views, bumps), not
-  Engine R9's; `make integration` on the current build writes Engine R9's, which have not been
-  copied into the notes.
 - The release run took 6 h 32 min, not the 5 h 30 min aimed at, on a machine 20 to 35% slower per
   core than when the expected times (5 h 7 min to 5 h 27 min) were measured.
 - The view check fails at both levels, every corner and both modes (record
   `runs/engine-r7-view-check.rst`, row `view-check` in `signoff/pending`). The Liberty views leave
   the 5% derates out of their setup and hold arcs and have one late clock-to-output arc, so they are
-  optimistic: at SS up to 18 ps at the tile's ports and 38 ps at the engine's inputs, 55 ps for hold
-  at its outputs, and the insertion delay (542 ps) on `rst_n`. The engine's sign-off times the
-  tiles through these views; the flat timing check, which does not, passes (Engine R7: setup
-  +16.8 ps where sign-off reads +20.8 ps, hold +7.3 ps where it reads +14.0 ps; Engine R9: setup
-  +31.5 ps where sign-off reads +37.0 ps, hold +7.3 ps where it reads +12.2 ps). The integration notes give the
-  margins that the chip must add. Trial views written from derated library and SPEF copies agree
+  optimistic: at SS in Engine R9 with Tile R8 up to 18 ps at the tile's ports, 44 ps at the
+  engine's inputs and 90 ps for hold at `s_axis_tready`, and about the insertion delay (544 ps) on
+  `rst_n`. The engine's sign-off times the tiles through these views. The flat timing check, which
+  does not, passes (Engine R9: setup +31.5 ps where sign-off reads +37.0 ps, hold +7.3 ps where it
+  reads +12.2 ps; Engine R7: +16.8 ps against +20.8 ps, +7.3 ps against +14.0 ps). The integration
+  notes give the margins that the chip must add. Trial views written from derated library and SPEF copies agree
   within 5 ps at the tile and on 391 of 392 engine ports at SS (record
   `runs/engine-r7-view-derate-trial.rst`); they are not taken yet.
 - The mode SDCs of the views count their port budgets from the reference register at SS (late) and
